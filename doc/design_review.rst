@@ -1,0 +1,112 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings on the plan and their cover
+.. ============================================================================
+
+==============================
+Cloncurry-SUE design review
+==============================
+
+The following table holds each failing case found in the reviews of the plan
+(R1 to R16 from the first, S1 and S2 from the second), with its fix and the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A pair looks up while an earlier pair evicts the entry that it matches, so its value lands in an entry that now holds another index. Two back-to-back misses on one index take two entries, and a busy entry could be evicted.
+     - serious
+     - Lookup, hit select and allocation or eviction in one cycle, entries written at its end. Busy entries are never victims.
+     - bank pipeline Murphi model, hot (back-to-back equal indices, evict-then-hit, full combiner)
+   * - R2
+     - Beats that repeat indices 0 to 7 hit entries busy in the combiner adder, and a bank takes one pair in three (about 2.7 pairs a cycle in).
+     - serious
+     - A pair that matches only busy entries takes a new entry for the same index.
+     - hot (8,000 pairs per 1,000 cycles)
+   * - R3
+     - Strides of 64 select macro 0 of a bank every time, which allows 4 updates in 8 cycles.
+     - serious
+     - macro = idx[5:4] ^ idx[7:6] ^ idx[9:8], row = idx[13:6].
+     - hot (stride 64 at full rate, mapping enumeration)
+   * - R4
+     - A drain issued just after the last beat finds the top buffers empty while a pair is still in a bank's input register, and the pair misses the drained table.
+     - serious
+     - Each bank reports an idle flag. Drain waits for the top and all eight flags before the flush and again before the first read.
+     - commands (drain in the cycle after the last beat, with and without clear on drain)
+   * - R5
+     - A combiner entry's clock gate stays closed through the core reset, so the entry is still valid afterwards and a later flush adds a pre-reset sum.
+     - serious
+     - Every clock gate is open while its local reset is asserted, and the minimum reset length counts the enable register and the gated flops.
+     - reset_core (reset with full combiners, then a drain), four-state Icarus check
+   * - R6
+     - The slice drops ``drn_ready`` and four to six more rows are read before the stall reaches the banks. A registered gate enable drops or repeats a beat.
+     - serious
+     - Drain FIFO deeper than the round trip, with credits to the banks. The output register holds its beat by a multiplexer on the present ``drn_ready``.
+     - commands (random and long drain back-pressure, with and without clear on drain)
+   * - R7
+     - At full rate an empty queue is read at the same edge that writes the row, which the macro does not define.
+     - serious
+     - An empty queue is bypassed into the Q+1 register. The queue model returns unknown data for a same-edge read of the row being written.
+     - workload and every full-rate run with the collision check, reset_core and reset_reg (first pair after each reset)
+   * - R8
+     - BIST started in mid-traffic drops writes between R and W and loses accepted pairs, and afterwards stale queue pointers and partial sums corrupt the zeroed table.
+     - serious
+     - BIST closes ingress and waits for the idle flags, and at its end resets the queue pointers, combiner and pipeline valid bits. Commands run one at a time.
+     - bist (pin start in mid-traffic, then traffic and a drain)
+   * - R9
+     - A 24 um spine offers about 540 horizontal tracks for 512 ingress wires and about 160 control wires.
+     - serious
+     - Only the hashed lanes are broadcast (376 wires), and the spine is about 48 um tall.
+     - top's global route congestion map
+   * - R10
+     - Under March C- every table macro draws 3.0 mW against 1.5 mW in use, and a grid that just meets 1.9% at the worst functional bump reads about 4% in the macro stripes under BIST at 1.25 times peak.
+     - serious
+     - BIST is a second named IR load, and the straps are densest over the macro columns.
+     - project's BIST IR-drop script
+   * - R11
+     - With every enable registered, the 512-flop ingress register and the SRAM clock pins clock at idle, and the estimate reaches 13% to 17% of full load against 15%.
+     - serious
+     - ``ing_valid`` drives the ingress gates directly, and the SRAM clock pins are gated with their access enables. The clock groups are summed against the limit.
+     - idle-power script, idle
+   * - R12
+     - A data-type change with partial sums resident adds them in the new format.
+     - minor
+     - The change closes ingress and flushes with the old type first.
+     - commands (type change with a full combiner)
+   * - R13
+     - A gate test enable on ``test_mode`` holds every gate open in capture and leaves gated registers untimed in shift.
+     - minor
+     - ``scan_en`` alone drives the test enable.
+     - shift-mode timing run, scan shift simulation
+   * - R14
+     - A plain FP32 error bound fails for legal orders, for example {MAX, MAX, -MAX} or sums through a flushed subnormal.
+     - minor
+     - Exact checks for order-independent sets, and a bound that allows for flushing and overflow.
+     - fp32
+   * - R15
+     - The kit's SRAM models cannot show BIST or read-modify-write on the netlist.
+     - minor
+     - The project's own macro models.
+     - bist on the final netlist
+   * - R16
+     - SRAM input hold (50 ps, 10% derate, 8 ps uncertainty) needs about 1,000 buffers a bank.
+     - minor
+     - Counted in the bank's instance budget.
+     - first routed run's hold results
+   * - S1
+     - An INT32 queue of 40 pairs of value 1 in bank 0 meets a change to FP32. The flush empties only the combiner, the queued pairs reach the adder as FP32 subnormals and are flushed to zero.
+     - serious
+     - TYPE runs drain's full quiesce sequence. It waits for the top buffers, queues, combiner and table pipeline to empty, flushes with the old type, and switches only then.
+     - commands (type change with full queues and combiners)
+   * - S2
+     - Clear had no defined effect on pairs in a queue, combiner or pipeline. A resident 7 returned after clear and drain, and an update in flight could write 107 over a zeroed row.
+     - serious
+     - CLEAR closes ingress, completes and flushes every earlier pair, waits for the pipeline, zeroes every row and reopens. Every pair accepted before it is erased.
+     - commands (clear with resident pairs, clear under traffic)
