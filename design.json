@@ -1,0 +1,89 @@
+{
+ "top": "sue_engine",
+ "files": [
+  "rtl/sue_pkg.sv",
+  "rtl/sue_clock_gate.sv",
+  "rtl/sue_table_ram.sv",
+  "rtl/sue_queue_ram.sv",
+  "rtl/sue_int32_add.sv",
+  "rtl/sue_fp32_add.sv",
+  "rtl/sue_bank_adder.sv",
+  "rtl/sue_bank_queue.sv",
+  "rtl/sue_bank_combiner.sv",
+  "rtl/sue_bank_table.sv",
+  "rtl/sue_bank.sv",
+  "rtl/sue_sync.sv",
+  "rtl/sue_reset_sync.sv",
+  "rtl/sue_reset_tree.sv",
+  "rtl/sue_ingress.sv",
+  "rtl/sue_crossbar.sv",
+  "rtl/sue_drain.sv",
+  "rtl/sue_column_control.sv",
+  "rtl/sue_reg_block.sv",
+  "rtl/sue_reg_file.sv",
+  "rtl/sue_sequencer.sv",
+  "rtl/sue_bist.sv",
+  "rtl/sue_engine.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.176,
+   "target_ns": 1.176
+  },
+  {
+   "port": "reg_clk",
+   "period_ns": 4.0,
+   "target_ns": 4.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "reg_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "sue_tb",
+  "files": [
+   "tb/sue_fault_pkg.sv",
+   "tb/sue_ref_pkg.sv",
+   "tb/sue_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/plan.rst",
+ "model": "tb/sue_ref_pkg.sv",
+ "macros": [
+  "fakeram_256x64",
+  "fakeregfile_64x64",
+  "sue_bank"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/sue_engine/setup.tcl",
+  "sdc": [
+   "constraints/sue_engine/func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_pairs_per_kcycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
