@@ -15,7 +15,7 @@ package sue_pkg;
   localparam int TABLE_MACROS      = 4;
   localparam int QUEUE_DEPTH       = 64;
   localparam int QUEUE_ADDR_BITS   = 6;
-  localparam int COMBINER_ENTRIES  = 16;
+  localparam int COMBINER_ENTRIES  = 24;
   localparam int DRAIN_ROWS        = 1024;
 
   // ---------------------------------------------------------------- partition timing
