@@ -24,6 +24,16 @@ sdc  = ["constraints/sue_bank/shift.sdc"]
 name = "mbist"
 sdc  = ["constraints/sue_bank/mbist.sdc"]
 
+# ---------------------------------------------------------------- ports
+# Flop to flop across the partition boundary: 560 ps outside in each
+# direction, as derived in constraints/sue_bank/boundary.sdc.
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.560]
+output_ns = [0.0, 0.560]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name  = "fakeram_256x64"

@@ -25,6 +25,22 @@ sdc  = ["constraints/sue_engine/shift.sdc"]
 name = "mbist"
 sdc  = ["constraints/sue_engine/mbist.sdc"]
 
+# ---------------------------------------------------------------- ports
+# The locked entries cover the data ports in func and mbist; these cover the
+# clocks, resets and test pins, and every port in scan shift.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.590]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 # ---------------------------------------------------------------- macros
 [[macro]]
 name  = "fakeram_256x64"
