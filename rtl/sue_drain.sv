@@ -44,6 +44,12 @@ module sue_drain
   logic [3:0]               column_ready;
   logic                     available;
   logic                     take;
+  logic                     present;
+  logic [1:0]               held;
+  logic [1:0]               held_last;
+  logic                     target;
+  logic                     transfer;
+  logic                     present_next;
 
   // ---------------------------------------------------------------- read issue
   assign issue = issuing & (credit != '0);
@@ -159,7 +165,10 @@ module sue_drain
 
     assign column_ready[column] = count != '0;
 
-    // output slot; it holds its beat through the multiplexer on drn_ready
+    // output pair; the beat on the port is one of two registers
+    logic [1:0][63:0] pair;
+    logic             column_present;
+
     sue_clock_gate u_slot_gate (
       .clk         (clk),
       .enable      (gate_open | reset_active),
@@ -169,27 +178,50 @@ module sue_drain
 
     always_ff @(posedge slot_clk) begin
       if (take) begin
-        slot <= entry[read_pointer];
+        pair[target] <= entry[read_pointer];
       end
     end
 
-    assign drn_data[64*column +: 64] = slot;
+    // a copy of the presented index at each column, so that drn_ready
+    // reaches four flops rather than every data bit
+    always_ff @(posedge clk) begin
+      if (reset_active) begin
+        column_present <= 1'b0;
+      end else begin
+        column_present <= present_next;
+      end
+    end
+
+    assign drn_data[64*column +: 64] = pair[column_present];
   end
 
   // ---------------------------------------------------------------- output
-  assign available = &column_ready;
-  assign take      = available & (~drn_valid | drn_ready);
+  // Two registers take turns on the port. The FIFO refills the one that is
+  // not presented, or the presented one while it is empty, so that a refill
+  // depends only on registered state. Only the presented index and the held
+  // flags see drn_ready, which arrives late from across the die.
+  assign available    = &column_ready;
+  assign target       = held[present] ? ~present : present;
+  assign take         = available & ~held[target];
+  assign drn_valid    = held[present];
+  assign drn_last     = held_last[present];
+  assign transfer     = drn_valid & drn_ready;
+  assign present_next = present ^ transfer;
 
   always_ff @(posedge clk) begin
     if (!mid_rst_n) begin
-      drn_valid <= 1'b0;
-      drn_last  <= 1'b0;
+      present   <= 1'b0;
+      held      <= '0;
+      held_last <= '0;
     end else begin
-      drn_valid <= available | (drn_valid & ~drn_ready);
-      if (take) begin
-        drn_last <= beats_out == BEAT_BITS'(BEATS - 1);
-      end else if (drn_ready) begin
-        drn_last <= 1'b0;
+      present <= present_next;
+      for (int index = 0; index < 2; index++) begin
+        if (take && target == 1'(index)) begin
+          held[index]      <= 1'b1;
+          held_last[index] <= beats_out == BEAT_BITS'(BEATS - 1);
+        end else if (transfer && present == 1'(index)) begin
+          held[index] <= 1'b0;
+        end
       end
     end
   end
@@ -207,7 +239,7 @@ module sue_drain
       if (take) begin
         beats_out <= beats_out + 1'b1;
       end
-      if (beats_out == BEAT_BITS'(BEATS) && !drn_valid) begin
+      if (beats_out == BEAT_BITS'(BEATS) && held == '0) begin
         gate_open <= 1'b0;
       end
     end
