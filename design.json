@@ -61,7 +61,18 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=pipeline",
+   "+test=random +seed=1",
+   "+test=random +fp32 +seed=2",
+   "+test=fp32",
+   "+test=commands",
+   "+test=core_reset",
+   "+test=reg_reset",
+   "+test=registers",
+   "+test=idle",
+   "+test=bist",
+   "+test=bist_fault"
   ]
  },
  "spec": "doc/plan.rst",

@@ -199,12 +199,13 @@ module sue_drain
   // Two registers take turns on the port. The FIFO refills the one that is
   // not presented, or the presented one while it is empty, so that a refill
   // depends only on registered state. Only the presented index and the held
-  // flags see drn_ready, which arrives late from across the die.
+  // flags see drn_ready, which arrives late from across the die. The region
+  // reset masks the port in the edge before it clears the flags.
   assign available    = &column_ready;
   assign target       = held[present] ? ~present : present;
   assign take         = available & ~held[target];
-  assign drn_valid    = held[present];
-  assign drn_last     = held_last[present];
+  assign drn_valid    = held[present] & mid_rst_n;
+  assign drn_last     = held_last[present] & mid_rst_n;
   assign transfer     = drn_valid & drn_ready;
   assign present_next = present ^ transfer;
 

@@ -28,6 +28,7 @@ module sue_ingress
 );
 
   logic       push;
+  logic       ready;
   logic [7:0] write_lane;
   logic [7:0] hold_lane;
   logic [7:0] write_after;
@@ -155,12 +156,16 @@ module sue_ingress
   // counts as occupied even if every lane of it is out of range.
   always_ff @(posedge clk) begin
     if (!mid_rst_n) begin
-      ing_ready <= 1'b0;
+      ready <= 1'b0;
     end else if (push) begin
-      ing_ready <= open & ~(write_left | hold_left);
+      ready <= open & ~(write_left | hold_left);
     end else begin
-      ing_ready <= open & ~(write_left & hold_left);
+      ready <= open & ~(write_left & hold_left);
     end
   end
+
+  // The region reset falls one edge after rst_n and resets the buffer at the
+  // next; masking with it closes the port for that edge too.
+  assign ing_ready = ready & mid_rst_n;
 
 endmodule
