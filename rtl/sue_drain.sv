@@ -9,6 +9,7 @@ module sue_drain
   input  logic         clk,
   input  logic         scan_en,
   input  logic         mid_rst_n,
+  input  logic         port_rst_n,
   input  logic [3:0]   column_rst_n,
 
   input  logic         start,
@@ -199,13 +200,13 @@ module sue_drain
   // Two registers take turns on the port. The FIFO refills the one that is
   // not presented, or the presented one while it is empty, so that a refill
   // depends only on registered state. Only the presented index and the held
-  // flags see drn_ready, which arrives late from across the die. The region
-  // reset masks the port in the edge before it clears the flags.
+  // flags see drn_ready, which arrives late from across the die. The
+  // synchronizer's output closes the port as the reset is asserted.
   assign available    = &column_ready;
   assign target       = held[present] ? ~present : present;
   assign take         = available & ~held[target];
-  assign drn_valid    = held[present] & mid_rst_n;
-  assign drn_last     = held_last[present] & mid_rst_n;
+  assign drn_valid    = held[present] & port_rst_n;
+  assign drn_last     = held_last[present] & port_rst_n;
   assign transfer     = drn_valid & drn_ready;
   assign present_next = present ^ transfer;
 

@@ -39,6 +39,7 @@ module sue_engine
   // ---------------------------------------------------------------- resets
   logic       west_rst_n;
   logic       mid_rst_n;
+  logic       port_rst_n;
   logic [3:0] column_rst_n;
   logic       reg_side_rst_n;
 
@@ -51,7 +52,8 @@ module sue_engine
     .west_rst_n     (west_rst_n),
     .mid_rst_n      (mid_rst_n),
     .column_rst_n   (column_rst_n),
-    .reg_side_rst_n (reg_side_rst_n)
+    .reg_side_rst_n (reg_side_rst_n),
+    .port_rst_n     (port_rst_n)
   );
 
   // ---------------------------------------------------------------- ingress and crossbar
@@ -74,6 +76,7 @@ module sue_engine
     .clk             (clk),
     .scan_en         (scan_en),
     .mid_rst_n       (mid_rst_n),
+    .port_rst_n      (port_rst_n),
     .column_rst_n    (column_rst_n),
     .open            (ingress_open),
     .ing_valid       (ing_valid),
@@ -116,6 +119,7 @@ module sue_engine
     .clk          (clk),
     .scan_en      (scan_en),
     .mid_rst_n    (mid_rst_n),
+    .port_rst_n   (port_rst_n),
     .column_rst_n (column_rst_n),
     .start        (drain_start),
     .busy         (drain_busy),

@@ -9,6 +9,7 @@ module sue_ingress
   input  logic         clk,
   input  logic         scan_en,
   input  logic         mid_rst_n,
+  input  logic         port_rst_n,
   input  logic [3:0]   column_rst_n,
   input  logic         open,
 
@@ -164,8 +165,8 @@ module sue_ingress
     end
   end
 
-  // The region reset falls one edge after rst_n and resets the buffer at the
-  // next; masking with it closes the port for that edge too.
-  assign ing_ready = ready & mid_rst_n;
+  // The region reset clears the buffer two edges after rst_n falls; the
+  // synchronizer's output closes the port as the reset is asserted.
+  assign ing_ready = ready & port_rst_n;
 
 endmodule

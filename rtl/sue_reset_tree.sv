@@ -12,7 +12,8 @@ module sue_reset_tree (
   output logic       west_rst_n,
   output logic       mid_rst_n,
   output logic [3:0] column_rst_n,
-  output logic       reg_side_rst_n
+  output logic       reg_side_rst_n,
+  output logic       port_rst_n
 );
 
   logic core_sync_rst_n;
@@ -31,6 +32,10 @@ module sue_reset_tree (
     .test_mode  (test_mode),
     .sync_rst_n (reg_side_rst_n)
   );
+
+  // The synchronizer's output itself closes the ingress and drain ports, so
+  // that they close as the reset is asserted rather than an edge later.
+  assign port_rst_n = core_sync_rst_n;
 
   // ---------------------------------------------------------------- region registers
   // Every region is one register from the synchronizer, so that the whole core
