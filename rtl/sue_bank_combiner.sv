@@ -129,12 +129,13 @@ module sue_bank_combiner
   logic [ENTRIES-1:0] write_back;
   logic [VALUE_BITS-1:0] hit_sum;
 
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      leaving_row[i]    = flight_valid[0] & (entry_local[i][LOCAL_BITS-1:1] == row_r);
-      write_conflict[i] = flight_valid[3] & (key_macro(entry_local[i][LOCAL_BITS-1:1]) == write_macro);
-      count_zero[i]     = entry_count[i] == 3'd0;
-    end
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry_state
+    logic [ROW_KEY-1:0] entry_key;
+
+    assign entry_key         = entry_local[i][LOCAL_BITS-1:1];
+    assign leaving_row[i]    = flight_valid[0] & (entry_key == row_r);
+    assign write_conflict[i] = flight_valid[3] & (key_macro(entry_key) == write_macro);
+    assign count_zero[i]     = entry_count[i] == 3'd0;
   end
 
   assign hit_vector    = head_match & ~entry_busy;
