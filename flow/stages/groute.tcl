@@ -1,0 +1,48 @@
+# ------------------------------------------------------------------
+# groute.tcl
+# Global route with congestion and timing reports
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. lib common.tcl]
+source [file join flow $block_name setup.tcl]
+source [file join [file dirname [info script]] .. lib pictures.tcl]
+reset_metrics
+open_stage 3_place.odb
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_adjustment
+
+# Congestion is reported rather than fatal, so the map can be read.
+set congestion_report [file join $report_dir groute_congestion.rpt]
+tee -variable groute_log {global_route -congestion_report_file $congestion_report -allow_congestion -verbose}
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $groute_log -> max_h max_v overflow]} {
+  error "global route printed no congestion summary"
+}
+write_metric overflow $overflow
+
+estimate_parasitics -global_routing
+report_stage
+save_stage 3_groute.odb
+
+# ------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------
+
+set picture_dir [file join $build_dir pictures]
+file mkdir $picture_dir
+set die [[ord::get_db_block] getDieArea]
+set die_area [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+save_layout_picture     [file join $picture_dir ${block_name}_layout.png] $die_area
+save_congestion_picture [file join $picture_dir ${block_name}_congestion.png] $die_area
+
+# The spine is the band that holds the rows. Its cells are too small to
+# draw at the die's scale, so its layout is drawn on its own as well.
+if {[info exists spine_picture] && $spine_picture} {
+  set rows [[ord::get_db_block] getRows]
+  set y0 [lindex [lsort -real [lmap row $rows {um [[$row getBBox] yMin]}]] 0]
+  set y1 [lindex [lsort -real [lmap row $rows {um [[$row getBBox] yMax]}]] end]
+  set spine_area [list [um [$die xMin]] [expr {$y0 - 2.0}] [um [$die xMax]] [expr {$y1 + 2.0}]]
+  save_congestion_picture [file join $picture_dir ${block_name}_spine_congestion.png] $spine_area
+  save_layout_picture [file join $picture_dir ${block_name}_spine_layout.png] $spine_area 0.1
+}

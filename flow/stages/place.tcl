@@ -1,0 +1,48 @@
+# ------------------------------------------------------------------
+# place.tcl
+# Global placement, scan stitching, repair and legalization
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. lib common.tcl]
+source [file join flow $block_name setup.tcl]
+source $::env(SCAN_TCL)
+reset_metrics
+open_stage 2_floorplan.odb
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_adjustment
+
+# ------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------
+
+# The resizer's buffers from the placer's timing passes are not kept: they
+# were placed for an unfinished placement, and on the scan enable they
+# formed a serial chain that missed its bound after global route.
+set placement_modes [expr {$place_routability ? "-routability_driven" : "-disable_routability_driven"}]
+global_placement -timing_driven {*}$placement_modes -density $place_density \
+  -keep_resize_below_overflow 0
+
+# Chains are stitched by location once the flops have one.
+scan_stitch_chains $block_name [file join $build_dir scan_chains.txt]
+
+# ------------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -repair_tns 100
+  detailed_placement
+  check_placement
+}
+
+estimate_parasitics -placement
+report_stage
+save_stage 3_place.odb

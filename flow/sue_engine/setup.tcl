@@ -1,0 +1,58 @@
+# ------------------------------------------------------------------
+# setup.tcl
+# Top-level settings by stage
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------
+
+# The eight banks are the partition's abstract and timing views, written
+# from its placed database.
+set bank_master sue_bank
+set bank_views  [file join $::env(BUILD_DIR) sue_bank views]
+
+set macro_lefs [list [file join $bank_views $bank_master.lef]]
+set macro_libs [dict create \
+  slow [list [file join $bank_views ${bank_master}_slow.lib]] \
+  fast [list [file join $bank_views ${bank_master}_fast.lib]]]
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+set bank_columns  4
+set bank_channel  8.0
+set channel_limit 10.0
+set spine_height  48.0
+set die_margin    6.0
+set macro_keepout 1.0
+set bump_pitch    50.0
+set bump_pad      16.0
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+set tap_distance 25
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+# The placer's congestion estimate saw a third of its tiles over capacity
+# while global route found no overflow, and its inflation then diverged
+# (GPL-0305), so the top places for timing and wire length alone.
+set place_density     0.45
+set place_routability 0
+set scan_chain_count  17
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+set min_routing_layer       M2
+set max_routing_layer       M7
+set min_clock_routing_layer M4
+set groute_adjustment       0.25
+set spine_picture           1
