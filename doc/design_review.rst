@@ -8,8 +8,9 @@ Cloncurry-SUE design review
 ==============================
 
 The following table holds each failing case found in the reviews of the plan
-(R1 to R16 from the first, S1 and S2 from the second), with its fix and the
-test or run that covers it.
+(R1 to R16 from the first, S1 and S2 from the second), and those found after
+the reviews by runs and tests (F1 and F2), with its fix and the test or run
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -29,12 +30,12 @@ test or run that covers it.
      - Beats that repeat indices 0 to 7 hit entries busy in the combiner adder, and a bank takes one pair in three (about 2.7 pairs a cycle in).
      - serious
      - A pair that matches only busy entries takes a new entry for the same index.
-     - hot (8,000 pairs per 1,000 cycles)
+     - pipeline (8,000 pairs per 1,000 cycles)
    * - R3
      - Strides of 64 select macro 0 of a bank every time, which allows 4 updates in 8 cycles.
      - serious
      - macro = idx[5:4] ^ idx[7:6] ^ idx[9:8], row = idx[13:6].
-     - hot (stride 64 at full rate, mapping enumeration)
+     - pipeline (stride 64 at full rate, mapping enumeration)
    * - R4
      - A drain issued just after the last beat finds the top buffers empty while a pair is still in a bank's input register, and the pair misses the drained table.
      - serious
@@ -44,17 +45,17 @@ test or run that covers it.
      - A combiner entry's clock gate stays closed through the core reset, so the entry is still valid afterwards and a later flush adds a pre-reset sum.
      - serious
      - Every clock gate is open while its local reset is asserted, and the minimum reset length counts the enable register and the gated flops.
-     - reset_core (reset with full combiners, then a drain), four-state Icarus check
+     - core_reset (reset with full combiners, then a drain), four-state Icarus check
    * - R6
      - The slice drops ``drn_ready`` and four to six more rows are read before the stall reaches the banks. A registered gate enable drops or repeats a beat.
      - serious
-     - Drain FIFO deeper than the round trip, with credits to the banks. The output register holds its beat by a multiplexer on the present ``drn_ready``.
+     - Drain FIFO deeper than the round trip, with credits to the banks. The presented beat holds while ``drn_ready`` is low, from two output registers that take turns (F1).
      - commands (random and long drain back-pressure, with and without clear on drain)
    * - R7
      - At full rate an empty queue is read at the same edge that writes the row, which the macro does not define.
      - serious
      - An empty queue is bypassed into the Q+1 register. The queue model returns unknown data for a same-edge read of the row being written.
-     - workload and every full-rate run with the collision check, reset_core and reset_reg (first pair after each reset)
+     - workload and every full-rate run with the collision check, core_reset and reg_reset (first pair after each reset)
    * - R8
      - BIST started in mid-traffic drops writes between R and W and loses accepted pairs, and afterwards stale queue pointers and partial sums corrupt the zeroed table.
      - serious
@@ -110,3 +111,13 @@ test or run that covers it.
      - serious
      - CLEAR closes ingress, completes and flushes every earlier pair, waits for the pipeline, zeroes every row and reopens. Every pair accepted before it is erased.
      - commands (clear with resident pairs, clear under traffic)
+   * - F1
+     - Found after the review, at the first top placement. The planned hold multiplexer on the present ``drn_ready`` put the port, 530 ps into the cycle, on all 256 drain output flops across the four columns, and the path missed setup by 215 ps.
+     - serious
+     - The beat is presented from one of two registers that take turns, refilled from registered state, so ``drn_ready`` reaches only a copy of the presented index at each column and the two held flags.
+     - top placement run, random and commands (random and long drain back-pressure)
+   * - F2
+     - Found after the review, by the bench's core_reset run. ``ing_ready`` stayed high at the first edge of a core reset, because the port was closed only through the region reset register, which falls one edge after ``rst_n``, so a beat could be transferred with the core in reset.
+     - serious
+     - ``ing_ready``, ``drn_valid`` and ``drn_last`` are masked with the core reset synchronizer's output, so they close as ``rst_n`` is asserted.
+     - core_reset, reg_reset

@@ -69,9 +69,9 @@ and its value is added into table entry ``idx[13:0]``.
 
 ``ing_ready`` is low in the following cases.
 
-* While the core is in reset, and for at least two cycles after ``rst_n``
-  rises. Unless a command holds ingress closed, it rises within 16 cycles of
-  ``rst_n`` rising.
+* From the moment ``rst_n`` falls until at least two cycles after it rises
+  (section 8). Unless a command holds ingress closed, it rises within 16
+  cycles of ``rst_n`` rising.
 * From the cycle after the core performs a command write until the command
   has ended (section 6).
 * While the ingress buffer is full.
@@ -91,7 +91,9 @@ The drain stream carries the table during a DRAIN command only. A beat is
 transferred at a rising ``clk`` edge at which ``drn_valid`` and ``drn_ready``
 are both high. While ``drn_valid`` is high and ``drn_ready`` is low,
 ``drn_valid``, ``drn_data`` and ``drn_last`` hold. ``drn_ready`` may be low for
-any number of cycles, and no beat is lost or repeated.
+any number of cycles, and no beat is lost or repeated. A core reset is the
+exception. It closes the stream as ``rst_n`` falls and abandons the drain
+(section 8).
 
 3.2 Beat layout and order
 -------------------------
@@ -295,17 +297,25 @@ the command register drives the pins in the same way.
 ``rst_n`` must be low for at least 16 ``clk`` cycles (5 ``reg_clk`` cycles),
 and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles (14 ``clk`` cycles), with
 both clocks running. The resets may be asserted alone or together, at any
-time. The outputs during and after each reset are given in the following
-table.
+time.
+
+No ingress beat and no drain beat is transferred at any ``clk`` edge at which
+``rst_n`` is low. A beat is transferred at the edge where ``rst_n`` falls only
+if ``rst_n`` falls after that edge. ``ing_ready``, ``drn_valid`` and
+``drn_last`` are masked by the core reset synchronizer, which clears
+asynchronously, so they fall as ``rst_n`` falls rather than at a clock edge.
+
+The outputs during and after each reset are given in the following table.
 
 ================  ===============================================================================
 Reset             Outputs and state
 ================  ===============================================================================
-``rst_n``         ``ing_ready``, ``drn_valid``, ``drn_last``, ``mbist_done`` and ``mbist_fail``
-                  low, and core accesses wait (section 4.2). Every core register takes its reset
-                  value, and a running command or BIST is abandoned. The table keeps its contents,
-                  but pairs still in the top, a bank queue or a combiner are lost, as is an
-                  update between its read and its write.
+``rst_n``         ``ing_ready``, ``drn_valid`` and ``drn_last`` low from the moment ``rst_n``
+                  falls, ``mbist_done`` and ``mbist_fail`` low from the second ``clk`` edge at
+                  which ``rst_n`` is low, and core accesses wait (section 4.2). Every core
+                  register takes its reset value, and a running command or BIST is abandoned. The
+                  table keeps its contents, but pairs still in the top, a bank queue or a
+                  combiner are lost, as is an update between its read and its write.
 ``reg_rst_n``     ``reg_ack`` low and requests ignored, the core and the table unaffected
 ================  ===============================================================================
 
@@ -315,8 +325,8 @@ holds its value at the last flush plus some of the pairs accepted for it since.
 The table is defined again after CLEAR, a drain with CLEAR_ON_DRAIN, or BIST.
 A bank whose combiner has not been full since the last flush has written none
 of the later pairs to the table, so a core reset loses all of them. That holds,
-for example, after at most 16 pairs (the planned number of combiner entries)
-for different indices in one bank.
+for example, after at most 24 pairs (the number of combiner entries) for
+different indices in one bank.
 
 
 9 Arithmetic

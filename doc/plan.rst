@@ -34,7 +34,8 @@ Ingress                        512 bits, eight pairs a beat, one beat a cycle
 Drain                          256 bits, four table rows a beat
 Table updates                  one a cycle in each bank, eight a cycle in all
 Macros                         32 fakeram_256x64 and 8 fakeregfile_64x64
-Instances (estimate)           26,000 a bank, 15,000 at the top, 223,000 in all
+Instances at first placement   about 17,500 a bank and 38,500 at the top, about
+                               178,000 in all (estimated at 26,000 and 15,000)
 Die (estimate)                 484 x 246 um
 =============================  ==================================================
 
@@ -66,7 +67,7 @@ one to one over the 14 bits. For every power-of-two stride from 1 to 2,048,
 eight consecutive indices starting at a multiple of eight strides fall in eight
 different banks. The folded macro select spreads strides up to 256 over all
 four macros of every bank, where a plain ``idx[5:4]`` would put every multiple
-of 64 on macro 0. Both properties are checked by enumeration in the hot run.
+of 64 on macro 0. Both properties are checked by enumeration in the pipeline run.
 
 2.2 Top pipeline
 ----------------
@@ -74,18 +75,27 @@ of 64 on macro 0. Both properties are checked by enumeration in the hot run.
 The top moves pairs from the ingress port to the banks and table rows from the
 banks to the drain port. Its stages are the following.
 
-1. Ingress register. Lanes 2k and 2k+1 are registered at column k of the
-   spine. The register's clock gates are enabled from ``ing_valid`` at the
-   port (sections 4.4 and 4.6).
-2. Range check and hash. Each lane is checked, hashed and written into a
-   two-beat buffer, which drives a registered ``ing_ready``. The accepted and
-   dropped pairs are counted here. Only the hashed lane is broadcast along the
-   spine: a valid bit, the 3-bit bank, the 11-bit local index and the 32-bit
-   value, 47 bits a lane and 376 wires for the eight lanes.
-3. Crossbar. Each bank owns eight skid slots, one for each lane, two entries
-   deep. A lane writes its slot against a registered count, so it never waits
-   on a grant of the same cycle. A buffered beat retires when all its lanes
-   have moved. Each bank takes one pair a cycle from its slots in round-robin
+1. Ingress write entries. Lanes 2k and 2k+1 enter at column k of the spine.
+   Each lane is range-checked and hashed on the port path and written into
+   the lane's write entry at a transfer, through a clock gate enabled by the
+   transfer (sections 4.4 and 4.6). The accepted and dropped pairs are counted
+   here. Only the hashed lane is kept and broadcast along the spine: a valid
+   bit, the 3-bit bank, the 11-bit local index and the 32-bit value, 47 bits a
+   lane and 376 wires for the eight lanes.
+2. Ingress buffer. Each lane also has a hold entry, so the buffer holds two
+   beats. A transfer that finds a pair still in the lane's write entry moves
+   it to the hold entry, and the lane offers its hold entry first, so its
+   pairs leave in order. Every lane moves on its own, so the lanes of a beat
+   retire independently. ``ing_ready`` is registered. It stays high after a
+   transfer only if no pair of the earlier beats is left, and otherwise only
+   while pairs remain in the write entries or in the hold entries but not in
+   both, so a transfer never finds an occupied hold entry that it needs.
+3. Crossbar. Each bank owns eight skid slots at its column, one for each
+   lane, two entries deep. Each lane keeps at its own column a copy of the
+   counts of its eight slots, updated by the same moves and grants as the
+   bank's counts. A lane therefore moves its pair against a registered count
+   at its own column, and never waits on a far column or on a grant of the
+   same cycle. Each bank takes one pair a cycle from its slots in round-robin
    order into an output register at its column. The top holds 64 credits for
    each bank (``QUEUE_DEPTH``), spends one for each pair sent and gets one back
    for each ``in_credit`` pulse, so a bank queue never overflows and a bank
@@ -95,8 +105,15 @@ banks to the drain port. Its stages are the following.
    drain beat through a 2:1 multiplexer. Pass 0 reads banks 0 to 3 and pass 1
    reads banks 4 to 7. A drain FIFO in the spine, deeper than the round trip
    from the port back to the banks' reads (about eight beats), grants the banks
-   credits, so a row is read only when its beat has room. The output register
-   holds its beat through a data multiplexer on the present ``drn_ready``.
+   credits, so a row is read only when its beat has room. The beat on the
+   port is presented from one of two output registers that take turns. The
+   FIFO refills the register that is not presented, or the presented one
+   while it is empty, from registered state alone, and a presented beat holds
+   until it is transferred. ``drn_ready`` therefore reaches only a copy of the
+   presented index at each column and the two held flags. A data
+   multiplexer on the present ``drn_ready``, as first planned, put the port
+   on all 256 output flops across the die and missed setup by 215 ps at the
+   first top placement (First placement of both levels, section 3).
 6. Register block. The ``reg_clk`` domain answers the identification register
    and passes every other access through a four-phase request and acknowledge
    crossing to the core register file.
@@ -140,10 +157,13 @@ after it sends the bank a pair or a command.
 2.4 Combiner
 ------------
 
-The combiner has ``COMBINER_ENTRIES`` entries, 16 as planned. From 8 to 24 are
-accepted after trial synthesis, which changes the hit rate but not the peak
-throughput. Each entry holds in flops a valid bit, a busy bit, the local index,
-a 32-bit partial sum and a short countdown of its row's time in flight.
+The combiner has ``COMBINER_ENTRIES`` = 24 entries. Sixteen were planned, and 8
+to 24 are accepted, which changes the hit rate but not the peak throughput. In
+trial synthesis the bank came to 10,661, 14,069 and 16,060 cells at 8, 16 and
+24 entries, all well below its instance estimate, so the count was set to 24,
+the end of the range nearest the estimate (Combiner size at trial synthesis).
+Each entry holds in flops a valid bit, a busy bit, the local index, a 32-bit
+partial sum and a 3-bit countdown of its row's time in flight, 48 flops in all.
 
 Lookup, hit select and allocation or eviction happen in one cycle, and the
 entries are written at its end, so the next pair always sees the result. The
@@ -240,8 +260,13 @@ is the following.
 The cells are estimated at 26,000 instances of about 0.09 um2, or 2,340 um2,
 of which about 1,000 instances are hold buffers on the macro inputs (section
 4.3). The bank then needs (2,340 + 3,043) / 0.52 = 10,352 um2, and is drawn as
-112 x 93 um (10,416 um2, 51.7%). These sizes are estimates and are refined from
-trial synthesis.
+112 x 93 um (10,416 um2, 51.7%).
+
+At its first placement, with 24 combiner entries, the bank has about 17,500
+instances, fewer than the estimate even at the largest accepted combiner. Its
+cells average about 0.13 um2, so their area of about 2,360 um2 is close to the
+estimate, and the bank places at 53% in the same outline. The placed count
+holds no hold buffers yet, because hold has not been repaired.
 
 The four table macros stand in two columns of two at the left and right edges,
 with their pins facing inward (left column MY). Two macros take 84.0 um of the
@@ -273,10 +298,14 @@ The top routes on M1 to M7. M8 and M9 carry power only.
 ---------
 
 The spine is about 48 um tall and holds all top logic. Its height is set by
-routing, not by cells. The top's 15,000 instances (estimate) need about
-1,350 um2 of the spine's 23,200 um2. Only the spine routes horizontally at the
-top, and every hashed lane must reach all four columns, so all 376 broadcast
-wires cross the middle of the spine, with about 160 control wires beside them.
+routing, not by cells. The top was estimated at 15,000 instances and about
+1,350 um2 of cells, and has about 38,500 instances and 6,440 um2 at its first
+placement. The estimate undercounted the buffering: the crossbar's 64 two-entry
+slots alone are about 5,500 flops, and the drain FIFO and the ingress buffer
+add about 3,000 more. The cells take about 28% of the spine's 23,200 um2. Only
+the spine routes horizontally at the top, and every hashed lane must reach all
+four columns, so all 376 broadcast wires cross the middle of the spine, with
+about 160 control wires beside them.
 
 The horizontal track budget of the spine is derived in the following table.
 
@@ -371,7 +400,8 @@ Hold                   50 ps     55 ps      63 ps with the 8 ps uncertainty
 Each macro clock passes the wrapper's clock gate, so it arrives later than the
 launching flops' clock. That helps setup and costs hold. The hold margin on
 the 374 input pins of a bank's macros needs about 1,000 buffers (estimate),
-which are counted in the bank's 26,000 instances.
+which the bank's estimate of 26,000 instances included. The placed count of
+about 17,500 does not hold them yet.
 
 4.4 Port budgets
 ----------------
@@ -394,24 +424,40 @@ Register port     1,600 ps   4,000 - 1,600 - 35 = 2,365 ps, about 2,250 ps after
                              derate, in and out on ``reg_clk``
 ================  =========  ======================================================
 
-The ingress clock gates take their enable from ``ing_valid``. That enable
-arrives at about 670 ps and is required at about 1,060 ps. No gate drives more
-than about 64 flops on a port path, so that the port registers stay within the
-skew window. The ingress register has one gate a lane. The minimum input delay
-is 0 ps, so each input path must be longer than the insertion delay at its
-register plus hold and 8 ps, and hold buffers on the port paths are expected.
+The ingress clock gates take their enable from the transfer, ``ing_valid`` with
+the registered ``ing_ready``. That enable arrives at about 670 ps and is
+required at about 1,060 ps. Each lane has two gates, one on its write entry and
+one on its hold entry, each driving 46 flops. No gate drives more than about 64
+flops on a port path, so that the port registers stay within the skew window.
+``drn_ready`` has the same 530 ps outside as the ingress inputs, and reaches
+only the drain's copies of the presented index and its two held flags (section
+2.2). The minimum input delay is 0 ps, so each input path must be longer than
+the insertion delay at its register plus hold and 8 ps, and hold buffers on the
+port paths are expected.
 
 4.5 Bank port budgets
 ---------------------
 
 Every path across the bank boundary runs from a flop in the top at the bank's
 column to the bank's boundary flop, or from a bank output flop to a register
-at the column. The bank's constraints give every port but ``clk`` an input or
-output delay of 588 ps, half the period. The bank's side then has
-1,176 - 588 - 35 = 553 ps, or about 525 ps after derate, for a buffer and the
-route between its pin and its boundary flop, which need about 100 to 150 ps.
-The top's side has the same. Hold across the boundary, and the sum of both
-sides, are checked by the project's flat timing run.
+at the column. After the 35 ps setup uncertainty a cycle leaves 1,141 ps,
+which the bank's constraints split about in half, as the following table
+gives. Every bank port but ``clk`` and ``scan_en`` has an input or output
+delay of 560 ps outside the bank.
+
+================  =======  ==============================================================
+Side              Budget   Use
+================  =======  ==============================================================
+Outside the bank  560 ps   top flop clock to output, about 60 ps, and buffered wire of up
+                           to 100 um, about 50 ps
+Inside the bank   581 ps   wire to the boundary flop, about 40 ps, and the boundary flop's
+                           setup, about 25 ps
+================  =======  ==============================================================
+
+Each side keeps over 400 ps for clock skew between the levels. The minimum
+delays are zero, so the bank alone covers hold at its edge. Hold across the
+boundary, and the sum of both sides, are checked by the project's flat timing
+run.
 
 4.6 Clock gating
 ----------------
@@ -426,39 +472,41 @@ wrappers.
 
 The idle limit is 15% of the standard-cell power at full load, which is
 estimated at 45 to 67 mW, so the limit is 6.8 to 10.1 mW. The clock groups are
-listed in the following table, with the state of each enable at idle. All
-figures are estimates, at about 1.5 uW for each flop clocked at 850 MHz and
-0.7 V, its share of the leaf wiring included.
+listed in the following table, with the state of each enable at idle. The
+flop counts of the ingress, drain and combiner-entry rows and the gate count
+are taken from synthesis at 24 combiner entries, and the other flop counts are
+the plan's. All power figures are estimates, at about 1.5 uW for each flop
+clocked at 850 MHz and 0.7 V, its share of the leaf wiring included.
 
 ====================================  =====  ======  ======================  ====  ========
 Group                                 Level  Flops   Enable                  Idle  Idle mW
 ====================================  =====  ======  ======================  ====  ========
-Ingress register                      top       520  ``ing_valid``           low   0
-Ingress buffer                        top       760  buffer write            low   0
+Ingress write entries                 top       368  transfer                low   0
+Ingress hold entries                  top       368  transfer                low   0
 Crossbar slots                        top     5,630  slot write              low   0
 Column output registers               top       350  pair sent               low   0
-Drain FIFO and output register        top     2,320  drain pass active       low   0
+Drain FIFO and output registers       top     2,820  drain active            low   0
 Counters and BIST results             top       140  increment, BIST end     low   0
 BIST controller and column stages     top       120  BIST active             low   0
 Sequencer, register file, credits     top       420  none                    high  0.63
 Register port and crossing            reg       150  none (250 MHz)          high  0.07
 Pair input register                   bank      350  ``in_valid``            low   0
 Queue pointers and output register    bank      480  queue access            low   0
-Combiner entries                      bank    6,140  entry write             low   0
+Combiner entries                      bank    9,220  entry write             low   0
 Combiner adder                        bank    1,120  stage valid             low   0
 Table pipeline R to W                 bank    3,600  stage valid             low   0
 Drain row register and pointer        bank      640  drain read              low   0
 BIST compare and fail bits            bank      240  ``bist_active``         low   0
 Boundary control, idle, credit        bank      320  none                    high  0.48
 Macro clock pins (40)                 bank           access enable           low   0
-Gate clock pins, trunk (450 gates)    both           running                 high  1.70
+Gate clock pins, trunk (576 gates)    both           running                 high  2.18
 Leakage, up to 35% SLVT               both                                   high  1.30
-Total                                        23,300                                4.18
+Total                                        26,340                                4.66
 ====================================  =====  ======  ======================  ====  ========
 
-The bank rows give the sum over the eight banks. The estimate of 4.2 mW is 6%
-to 9% of the full-load cell power, within the 15% limit. Without gating, the
-same flops would draw about 35 mW at idle. The measured figure comes from the
+The bank rows give the sum over the eight banks. The estimate of 4.7 mW is 7%
+to 10% of the full-load cell power, within the 15% limit. Without gating, the
+same flops would draw about 40 mW at idle. The measured figure comes from the
 idle-power script on the final netlist with the idle run's activity.
 
 
@@ -521,9 +569,10 @@ fails on this kit. The chains are the following.
 * Chain 16 holds the ``reg_clk`` domain.
 * No chain ends on a synchronizer's first stage.
 
-With about 10,300 top flops and 1,610 flops a bank (estimates), chains 0 to 15
-are about 1,450 flops long, 14.5 us a load at the 10,000 ps shift clock. Chain
-16 is about 150 flops. In the RTL every ``scan_out`` is tied low.
+With about 10,700 top flops and 2,100 flops a bank at 24 combiner entries
+(synthesis), chains 0 to 15 are about 1,710 flops long, 17.1 us a load at the
+10,000 ps shift clock. Chain 16 holds about 80 flops. In the RTL every
+``scan_out`` is tied low.
 
 ``test_mode`` makes each reset synchronizer pass its raw pin, so that capture
 can control the resets. ``scan_en`` opens every clock gate in shift, the macro
@@ -537,9 +586,14 @@ is started from the command register or from ``mbist_start``.
 
 Every register has a synchronous reset or none. Each raw reset passes a
 ``sue_reset_sync`` synchronizer (asynchronous assertion, synchronous release,
-two flops), and the core reset is then registered at each column, from where
-it drives the banks' ``rst_n`` pins. The reset of one domain alone acts as the
-following table gives.
+two flops). The core reset is then registered once for each region of the spine
+(the west end, the middle and each column), and each column's register drives
+the ``rst_n`` pins of its two banks, which register it again at the boundary.
+Every clock gate in front of flops takes its reset term straight from its
+region register or from the bank's boundary register. The synchronizer's output
+itself masks ``ing_ready``, ``drn_valid`` and ``drn_last``, so the ingress and
+drain ports close as ``rst_n`` is asserted. The reset of one domain alone acts
+as the following table gives.
 
 =============  ====================================================================
 Reset          Effect
@@ -549,42 +603,51 @@ Reset          Effect
                drain FIFO, command sequencer and BIST controller, and each bank's
                queue pointers, combiner and pipeline. The table keeps its
                contents, except that an update between its read and its write is
-               lost. ``ing_ready`` and ``drn_valid`` are low. A core register access
-               waits and completes after the reset, and only an access whose
-               acknowledge was already crossing can complete during it.
+               lost. ``ing_ready``, ``drn_valid`` and ``drn_last`` fall as ``rst_n``
+               falls. A core register access waits and completes after the
+               reset, and only an access whose acknowledge was already crossing
+               can complete during it.
 ``reg_rst_n``  Resets only the ``reg_clk`` domain, the request side of the
                crossing. An access in flight is abandoned, and a core write that
                the core has already performed stays performed. The next request
                waits until the acknowledge of any abandoned access has fallen.
 =============  ====================================================================
 
-The minimum length of ``rst_n`` is 16 ``clk`` cycles. The reset must first
-reach every core flop, which takes the steps in the following table.
+The minimum length of ``rst_n`` is 16 ``clk`` cycles. The synchronizer's
+output falls at once, and the reset reaches every core flop by the third
+``clk`` edge at which ``rst_n`` is low, as the following table gives. A gate
+opens for the same edge at which the flops behind it take the reset, so it
+adds no cycle.
 
-========================================================  ==========
-Step                                                      clk cycles
-========================================================  ==========
-Synchronizer, two stages                                           2
-Reset register at the farthest bank's column                       1
-Bank boundary flop                                                 1
-Clock gate's enable register, forced open by the reset             1
-Gated flops clocked with the reset                                 1
-Every core flop reset                                              6
-========================================================  ==========
+=========================================================  ========
+Step                                                       clk edge
+=========================================================  ========
+Synchronizer output cleared, ingress and drain closed      none
+Region registers (west end, middle, each column)           1
+Top flops reset (gated ones too) and bank boundary flop    2
+Bank flops reset (gated ones too)                          3
+=========================================================  ========
 
-The register crossing sets a longer bound. An acknowledge already in the
-crossing when ``rst_n`` falls takes up to three ``reg_clk`` edges (12,000 ps,
-about 11 ``clk`` cycles) to reach the ``reg_clk`` domain. The core must still
-be in reset when it arrives, so that an access completed by it is never undone
-by a reset that has already ended. With the synchronizer's release this needs
-about 12 cycles. The minimum is set at 16 ``clk`` cycles, which leaves 4 cycles
-for a further register stage. 16 ``clk`` cycles are 18,816 ps, or 5
-``reg_clk`` cycles.
+On release the synchronizer adds two edges, so every core flop stays in reset
+for two edges more than ``rst_n`` is low, and the last bank flop leaves reset
+at the fifth edge after ``rst_n`` rises.
 
-The minimum length of ``reg_rst_n`` is 4 ``reg_clk`` cycles: two for the
-synchronizer, one for the domain's registers and one for the crossing's
-request to fall. That is 16,000 ps, or 14 ``clk`` cycles. When both resets are
-asserted, each must meet its own minimum.
+The register crossing sets the longer bound. An acknowledge already crossing
+when ``rst_n`` falls reaches ``reg_ack`` up to three ``reg_clk`` edges later
+(12,000 ps, 10.2 ``clk`` cycles). ``rst_n`` must still be low when it arrives,
+so that an access completed by it is never undone by a reset that has already
+ended, and that takes 11 ``clk`` cycles. The crossing model passes at 12
+``clk`` edges and fails at 8 (section 10.1). The minimum is set at 16 ``clk``
+cycles, 5 more than the crossing needs. 16 ``clk`` cycles are 18,816 ps, or
+about 5 ``reg_clk`` cycles.
+
+The minimum length of ``reg_rst_n`` is 4 ``reg_clk`` cycles. Its synchronizer
+also clears at once, so the domain's registers, the crossing's request among
+them, are reset at the first ``reg_clk`` edge at which ``reg_rst_n`` is low,
+and stay in reset for two edges after it rises. The length is set by the
+crossing's handshake. The crossing model passes at 3 ``reg_clk`` edges and
+fails at 2 (section 10.1). 4 ``reg_clk`` cycles are 16,000 ps, or about 14
+``clk`` cycles. When both resets are asserted, each must meet its own minimum.
 
 
 9 Verification
@@ -607,7 +670,7 @@ Run             Content
 workload        one pair for each bank in every beat, uniformly random indices
                 that always miss, FP32, printing ``FIGURE pairs_per_kcycle`` and
                 ``FIGURE updates_per_kcycle``, each at least 8,000
-hot             hot indices and back-to-back equal indices at full rate (8,000
+pipeline        hot indices and back-to-back equal indices at full rate (8,000
                 pairs per 1,000 cycles), evict-then-hit and full-combiner
                 sequences, stride 64 at full rate, enumeration of the mapping
 random          random traffic with collisions, random back-pressure on both
@@ -618,9 +681,9 @@ commands        every command with traffic running, drain in the cycle after
                 the last accepted beat, clear on drain, long drain back-pressure,
                 TYPE with full queues and combiners, CLEAR with resident pairs,
                 refused commands
-reset_core      ``rst_n`` alone at its minimum length in mid-traffic, with full
+core_reset      ``rst_n`` alone at its minimum length in mid-traffic, with full
                 combiners, then a drain, and an access in the first cycle after it
-reset_reg       ``reg_rst_n`` alone at its minimum length in each cycle of a
+reg_reset       ``reg_rst_n`` alone at its minimum length in each cycle of a
                 crossing transfer, and an access in the first cycle after it
 registers       every register and field, refusals, counters, both resets
                 together from a random start state
@@ -652,32 +715,32 @@ in a bench run, as the following table gives.
 ==========  ==============  ==========================================================
 Run         Covers          Case and check
 ==========  ==============  ==========================================================
-hot         B1, B2          Both halves of one row resident, then a miss that evicts
+pipeline    B1, B2          Both halves of one row resident, then a miss that evicts
                             one of them and a second miss that would pick the other.
                             Both halves are checked after a drain.
-hot         B3              Index X evicted, and X sent again in the next cycle with
+pipeline    B3              Index X evicted, and X sent again in the next cycle with
                             a full combiner, so that it is evicted at once.
-hot         B4              Two indices of one bank on one macro and different rows,
+pipeline    B4              Two indices of one bank on one macro and different rows,
                             evicted 4 cycles apart.
-hot         stall bound     A pair waiting on a full combiner whose entries are busy
+pipeline    stall bound     A pair waiting on a full combiner whose entries are busy
                             or in flight. An assertion in the bank checks that it is
                             taken within 4 cycles.
 commands    B5              A pair that hits a resident entry, and a flush reaching
                             the bank in the next cycle. The hit's value is in the
                             drained table.
 commands    flush time      FLUSH with every entry of a bank holding one hot index.
-                            It takes about 5 cycles an entry (85 cycles for 16), and
+                            It takes about 5 cycles an entry (125 cycles for 24), and
                             the bank's idle flag stays low until the last write.
-reset_core  C1              CONTROL, holding a value other than its reset value, read
+core_reset  C1              CONTROL, holding a value other than its reset value, read
                             with ``rst_n`` asserted at each offset from 0 to 12
                             ``clk`` cycles after the request is synchronized. A read
                             acknowledged during the reset returns the earlier value,
                             one acknowledged after it returns the reset value, and no
                             other value appears.
-reset_core  performed once  A W1C write to STATUS and a counter-clearing write, each
+core_reset  performed once  A W1C write to STATUS and a counter-clearing write, each
                             in flight over a core reset. The effect of each shows
                             once after the reset.
-reset_reg   C2              A CONTROL write that changes CLEAR_ON_DRAIN only, with
+reg_reset   C2              A CONTROL write that changes CLEAR_ON_DRAIN only, with
                             ``reg_rst_n`` asserted in each ``reg_clk`` cycle of the
                             transfer. CONTROL then holds the old or the new value,
                             and no other register changes.
@@ -838,4 +901,4 @@ the stall bound above is asserted instead. It fails with a bound of 3 cycles.
 With both halves of one row resident, a flush evicts one and the other waits 4
 cycles, so 4 cycles is the exact worst case. The bound limits every wait, so a
 flush of E entries ends within about 5E + 5 cycles, plus the adder's busy
-time.
+time, or about 125 cycles at 24 entries.
