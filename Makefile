@@ -46,10 +46,25 @@ endif
 # Hooks
 # ------------------------------------------------------------------
 
-.PHONY: model bench signoff ci
+.PHONY: model bench xcheck signoff ci
 
-model bench signoff ci:
-	@echo "make $@: no recipe yet"; exit 1
+model:
+	$(MAKE) -C murphi OUT=$(CURDIR)/$(BUILD_DIR)/murphi
+
+bench:
+	signoff run signoff/sue_engine.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench_top
+	signoff run signoff/sue_bank.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench_bank
+
+xcheck:
+	tclsh tests/xcheck/run_xcheck.tcl
+
+# The routed flow (clock tree, detailed route, GDS, hand-off views) is not
+# written yet, so a whole sign-off run cannot be made.
+signoff:
+	@echo "make signoff: the flow stops at global route; no GDS to sign off"; exit 1
+
+ci:
+	bash .ci/run
 
 .PHONY: help
 help:

@@ -26,6 +26,7 @@ FINAL_DB      = 6_final.odb
 
 BANK_VIEWS = $(BUILD_DIR)/sue_bank/views/sue_bank.lef \
              $(BUILD_DIR)/sue_bank/views/sue_bank_slow.lib \
+             $(BUILD_DIR)/sue_bank/views/sue_bank_typical.lib \
              $(BUILD_DIR)/sue_bank/views/sue_bank_fast.lib
 
 # ------------------------------------------------------------------
@@ -100,6 +101,7 @@ $(BUILD_DIR)/sue_bank/stamps/views: $(BUILD_DIR)/sue_bank/$(PLACE_DB) FORCE
 
 $(BANK_VIEWS) &: $(BUILD_DIR)/sue_bank/stamps/views
 	$(call run_stage,sue_bank,views_slow,views.tcl)
+	$(call run_stage,sue_bank,views_typical,views.tcl)
 	$(call run_stage,sue_bank,views_fast,views.tcl)
 
 .PHONY: FORCE

@@ -54,7 +54,7 @@ model = ["models/fakeregfile_64x64.sv"]
 name = "sue_bank"
 lef  = "build/sue_bank/views/sue_bank.lef"
 gds  = "build/sue_bank/6_final.gds"
-lib  = { slow = "build/sue_bank/views/sue_bank_slow.lib", fast = "build/sue_bank/views/sue_bank_fast.lib" }
+lib  = { slow = "build/sue_bank/views/sue_bank_slow.lib", typical = "build/sue_bank/views/sue_bank_typical.lib", fast = "build/sue_bank/views/sue_bank_fast.lib" }
 
 # ---------------------------------------------------------------- scan
 [[inserted]]

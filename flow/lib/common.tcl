@@ -29,7 +29,7 @@ foreach vt $vt_tags {
 
 proc cell_libraries {corner} {
   global platform_dir vt_tags
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS typical TT fast FF} $corner]
   set files {}
   foreach vt $vt_tags {
     set vt_name [expr {$vt eq "SL" ? "SLVT" : "${vt}VT"}]

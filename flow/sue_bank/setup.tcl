@@ -14,11 +14,11 @@ set macro_lefs [list \
   [file join $platform_dir lef $table_macro.lef] \
   [file join $platform_dir lef $queue_macro.lef]]
 
-# The SRAMs have a typical view only; the same one serves both corners.
+# The SRAMs have a typical view only; the same one serves every corner.
 set sram_libs [list \
   [file join $platform_dir lib NLDM $table_macro.lib] \
   [file join $platform_dir lib NLDM $queue_macro.lib]]
-set macro_libs [dict create slow $sram_libs fast $sram_libs]
+set macro_libs [dict create slow $sram_libs typical $sram_libs fast $sram_libs]
 
 # ------------------------------------------------------------------
 # Floorplan
