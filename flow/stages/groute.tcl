@@ -14,12 +14,38 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_adjustment
 
 # Congestion is reported rather than fatal, so the map can be read.
-set congestion_report [file join $report_dir groute_congestion.rpt]
-tee -variable groute_log {global_route -congestion_report_file $congestion_report -allow_congestion -verbose}
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $groute_log -> max_h max_v overflow]} {
-  error "global route printed no congestion summary"
+# Returns the total overflow from the router's summary.
+proc route_with_report {report} {
+  tee -variable log {global_route -congestion_report_file $report -allow_congestion -verbose}
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+    error "global route printed no congestion summary"
+  }
+  return $overflow
 }
-write_metric overflow $overflow
+
+set congestion_report [file join $report_dir groute_congestion.rpt]
+write_metric overflow [route_with_report $congestion_report]
+
+# ------------------------------------------------------------------
+# Repair on routed parasitics
+# ------------------------------------------------------------------
+
+# Long nets that cross a bank on M7 read slower here than at placement.
+# Cells that repair adds or resizes are legalized and the design is routed
+# again from scratch: the incremental route stopped on the top with a
+# corrupt edge usage (GRT-0228).
+estimate_parasitics -global_routing
+write_metric setup_wns_ps_unrepaired [format %.1f [sta::worst_slack -max]]
+write_metric setup_tns_ps_unrepaired [format %.1f [sta::total_negative_slack -max]]
+
+repair_design
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -repair_tns 100
+}
+detailed_placement
+check_placement
+grt::clear_route_guides
+write_metric overflow_repaired [route_with_report $congestion_report]
 
 estimate_parasitics -global_routing
 report_stage

@@ -20,7 +20,10 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $grout
 # The resizer's buffers from the placer's timing passes are not kept: they
 # were placed for an unfinished placement, and on the scan enable they
 # formed a serial chain that missed its bound after global route.
-set placement_modes [expr {$place_routability ? "-routability_driven" : "-disable_routability_driven"}]
+set placement_modes [expr {$place_routability ? "-routability_driven" : ""}]
+if {[info exists place_bin_grid]} {
+  lappend placement_modes -bin_grid_count $place_bin_grid
+}
 global_placement -timing_driven {*}$placement_modes -density $place_density \
   -keep_resize_below_overflow 0
 

@@ -40,10 +40,14 @@ set tap_distance 25
 # Placement
 # ------------------------------------------------------------------
 
-# The placer's congestion estimate saw a third of its tiles over capacity
-# while global route found no overflow, and its inflation then diverged
-# (GPL-0305), so the top places for timing and wire length alone.
+# The placer sizes its bins for the whole die, which the banks fill: 512
+# bins a side came out under two rows tall, and the placement diverged
+# after its first timing pass (GPL-0305). Bins of 256 a side converge. Its
+# congestion estimate also saw a third of its tiles over capacity where
+# global route found no overflow, so the top places for timing and wire
+# length alone.
 set place_density     0.45
+set place_bin_grid    256
 set place_routability 0
 set scan_chain_count  17
 
