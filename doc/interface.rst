@@ -311,7 +311,7 @@ The outputs during and after each reset are given in the following table.
 Reset             Outputs and state
 ================  ===============================================================================
 ``rst_n``         ``ing_ready``, ``drn_valid`` and ``drn_last`` low from the moment ``rst_n``
-                  falls, ``mbist_done`` and ``mbist_fail`` low from the second ``clk`` edge at
+                  falls, ``mbist_done`` and ``mbist_fail`` low by the third ``clk`` edge at
                   which ``rst_n`` is low, and core accesses wait (section 4.2). Every core
                   register takes its reset value, and a running command or BIST is abandoned. The
                   table keeps its contents, but pairs still in the top, a bank queue or a

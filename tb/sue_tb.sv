@@ -185,6 +185,7 @@ module sue_tb;
   longint ready_low_start;
   longint ready_low_run;
   longint closure_starts [$];
+  longint last_closure;
 
   // resets
   int     core_reset_edges;
@@ -336,7 +337,9 @@ module sue_tb;
       if (ing_ready) fail($sformatf("ing_ready high %0d edges into a core reset", core_reset_edges));
       if (drn_valid) fail($sformatf("drn_valid high %0d edges into a core reset", core_reset_edges));
     end
-    if (core_reset_edges >= 2 && mbist_done) fail("mbist_done high while the core is in reset");
+    // The BIST result flops are gated. Under reset their gate's enable register opens one edge
+    // after the reset register and the flops clear one edge later, at the third edge.
+    if (core_reset_edges >= 3 && (mbist_done || mbist_fail)) fail("mbist_done or mbist_fail high while the core is in reset");
     if (drn_valid && !drain_expected && !in_reset) begin
       fail("drn_valid without a drain command");
     end
@@ -355,6 +358,7 @@ module sue_tb;
       ready_low_run++;
       if (ready_low_run == LONG_CLOSURE) closure_starts.push_back(ready_low_start);
     end else begin
+      if (ready_low_run > 0) last_closure = ready_low_run;
       ready_low_run = 0;
     end
 
@@ -381,14 +385,15 @@ module sue_tb;
   // ==========================================================================
 
   bit seen_reg_ack;
+  bit reg_req_at_edge;
 
   function automatic void reg_slot();
     if (!reg_rst_n) reg_reset_edges++;
     else reg_reset_edges = 0;
     if (reg_reset_edges >= 1 && reg_ack) fail("reg_ack high while reg_rst_n is low");
     if (reg_reset_edges == 0) begin
-      if (reg_ack && !seen_reg_ack && !reg_req) fail("reg_ack rose without a request");
-      if (!reg_ack && seen_reg_ack && reg_req) fail("reg_ack fell while reg_req was high");
+      if (reg_ack && !seen_reg_ack && !reg_req_at_edge) fail("reg_ack rose without a request");
+      if (!reg_ack && seen_reg_ack && reg_req_at_edge) fail("reg_ack fell while reg_req was high");
     end
     seen_reg_ack = reg_ack;
   endfunction
@@ -667,6 +672,253 @@ module sue_tb;
     end
   endtask
 
+  // Backlog: every index of a bank on one table macro, in random order. A bank that gets
+  // only such pairs can evict at most half as fast as it takes them, because a read never
+  // meets the write of the same macro, so its queue fills and its credits run out.
+  logic [13:0] backlog_list [BANK_COUNT][$];
+
+  function automatic void fill_backlog_lists(input int macro_offset);
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      backlog_list[b].delete();
+      for (int i = 0; i < 2048; i++) begin
+        if (int'(macro_of(bank_indices[b][i])) == (b + macro_offset) % MACRO_COUNT) begin
+          backlog_list[b].push_back(bank_indices[b][i]);
+        end
+      end
+      backlog_list[b].shuffle();
+    end
+  endfunction
+
+  // Beats whose eight lanes all go to one bank with distinct indices, over the banks of a
+  // mask in turn. The lists hold 64 beats per bank.
+  function automatic void push_backlog(input bit [BANK_COUNT-1:0] banks, input int beats_per_bank);
+    logic [31:0] index [LANE_COUNT];
+    logic [31:0] value [LANE_COUNT];
+    for (int t = 0; t < beats_per_bank; t++) begin
+      for (int b = 0; b < BANK_COUNT; b++) begin
+        if (!banks[b]) continue;
+        for (int k = 0; k < LANE_COUNT; k++) begin
+          index[k] = {18'd0, backlog_list[b].pop_front()};
+          value[k] = small_value();
+        end
+        push_beat(index, value);
+      end
+    end
+  endfunction
+
+  // Every bank's combiner filled with entries of its drain row 0 only: several beats of
+  // half 0 and of half 1, so that hits on busy entries take more entries. A flush then
+  // ends with writes to macro 0 row 0, which a drain reads first and BIST and CLEAR write first.
+  function automatic void push_row_zero_burst(input int beats);
+    logic [31:0] index [LANE_COUNT];
+    logic [31:0] value [LANE_COUNT];
+    for (int half = 0; half < 2; half++) begin
+      for (int t = 0; t < beats; t++) begin
+        for (int k = 0; k < LANE_COUNT; k++) begin
+          index[k] = {18'd0, index_at[k][0][half]};
+          value[k] = small_value();
+        end
+        push_beat(index, value);
+      end
+    end
+  endfunction
+
+  // Combiner eligibility. Each bank takes fresh indices on one macro, which keep the
+  // combiner full and block that macro for four cycles out of eight, and between them pairs
+  // on a few rows of two other macros, in turn or at random, with twin halves and repeats of
+  // one index back to back. Entries of those rows are then the only victims in the blocked
+  // cycles, and pairs are allocated while their row or its twin is between read and write.
+  function automatic void push_twin_stress(input int beats, input int macro_offset,
+                                           input int fresh_percent, input int row_count,
+                                           input bit both_halves, input bit in_turn);
+    logic [31:0] index [LANE_COUNT];
+    logic [31:0] value [LANE_COUNT];
+    int order [LANE_COUNT];
+    int rows [BANK_COUNT][$];
+    int last_row [BANK_COUNT];
+    int last_half [BANK_COUNT];
+    int older_row [BANK_COUNT];
+    int older_half [BANK_COUNT];
+    int fresh [BANK_COUNT];
+    int turn [BANK_COUNT];
+    fill_backlog_lists(macro_offset);
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      rows[b].delete();
+      for (int r = 0; r < row_count; r++) begin
+        int macro;
+        macro = (b + macro_offset + 1 + 2 * r / row_count) % MACRO_COUNT;
+        rows[b].push_back(4 * rand_below(256) + macro);
+      end
+      last_row[b] = rows[b][0];
+      last_half[b] = 0;
+      older_row[b] = rows[b][row_count - 1];
+      older_half[b] = 0;
+      fresh[b] = 0;
+      turn[b] = 0;
+    end
+    for (int t = 0; t < beats; t++) begin
+      random_bank_order(order);
+      for (int k = 0; k < LANE_COUNT; k++) begin
+        int b;
+        int kind;
+        int row;
+        int half;
+        b = order[k];
+        kind = rand_below(100);
+        if (kind < fresh_percent) begin
+          index[k] = {18'd0, backlog_list[b][fresh[b] % backlog_list[b].size()]};
+          fresh[b]++;
+        end else begin
+          kind = rand_below(100);
+          if (in_turn) begin
+            row = both_halves ? rows[b][(turn[b] / 2) % row_count] : rows[b][turn[b] % row_count];
+            half = both_halves ? turn[b] % 2 : 0;
+            turn[b]++;
+          end else if (kind < 30) begin
+            row = last_row[b];
+            half = both_halves ? 1 - last_half[b] : 0;
+          end else if (kind < 50) begin
+            row = last_row[b];
+            half = last_half[b];
+          end else if (kind < 70) begin
+            row = older_row[b];
+            half = both_halves ? 1 - older_half[b] : 0;
+          end else begin
+            row = rows[b][rand_below(row_count)];
+            half = both_halves ? rand_below(2) : 0;
+          end
+          older_row[b] = last_row[b];
+          older_half[b] = last_half[b];
+          last_row[b] = row;
+          last_half[b] = half;
+          index[k] = {18'd0, index_at[b][row][half]};
+        end
+        value[k] = small_value();
+      end
+      push_beat(index, value);
+    end
+  endfunction
+
+  // Evict and send again. Each bank takes fresh indices, and often the pair of two beats
+  // before again, or its twin half, so that a pair is often allocated while its own row is
+  // between read and write.
+  function automatic void push_evict_again(input int beats);
+    logic [31:0] index [LANE_COUNT];
+    logic [31:0] value [LANE_COUNT];
+    int order [LANE_COUNT];
+    logic [13:0] previous [BANK_COUNT][2];
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      previous[b][0] = index_in_bank(b);
+      previous[b][1] = index_in_bank(b);
+    end
+    for (int t = 0; t < beats; t++) begin
+      random_bank_order(order);
+      for (int k = 0; k < LANE_COUNT; k++) begin
+        int b;
+        logic [13:0] next;
+        b = order[k];
+        next = index_in_bank(b);
+        if (chance(40)) begin
+          next = previous[b][1];
+          if (chance(50)) next = index_at[b][drain_row_of(next)][!half_of(next)];
+        end
+        previous[b][1] = previous[b][0];
+        previous[b][0] = next;
+        index[k] = {18'd0, next};
+        value[k] = small_value();
+      end
+      push_beat(index, value);
+    end
+  endfunction
+
+  // FLUSH of twin rows alone: every bank holds 1 to 12 rows with both halves resident and
+  // nothing else, so that each eviction starts the countdown of the other half and the flush
+  // must wait for it to run down, down to the last entry.
+  task automatic twin_flushes();
+    logic [31:0] index [LANE_COUNT];
+    logic [31:0] value [LANE_COUNT];
+    for (int rows = 1; rows <= 12; rows++) begin
+      for (int r = 0; r < rows; r++) begin
+        int j [BANK_COUNT];
+        for (int b = 0; b < BANK_COUNT; b++) j[b] = rand_below(BANK_ROWS);
+        for (int half = 0; half < 2; half++) begin
+          for (int k = 0; k < LANE_COUNT; k++) begin
+            index[k] = {18'd0, index_at[k][j[k]][half ^ (r % 2)]};
+            value[k] = small_value();
+          end
+          push_beat(index, value);
+        end
+      end
+      wait_ingress_empty();
+      run_flush();
+    end
+  endtask
+
+  // FLUSH time. One bank at a time takes both halves of one row at full rate, so hits on busy
+  // entries fill several entries of that row, which a flush must evict one after another.
+  // A flush of E entries ends within about 5E + 5 cycles plus the adder's busy time, which is
+  // checked against a FLUSH of empty combiners. HITS gives the number of entries.
+  task automatic flush_time();
+    logic [31:0] index [LANE_COUNT];
+    logic [31:0] value [LANE_COUNT];
+    logic [31:0] hits;
+    longint empty_closure;
+    longint longest;
+    run_flush();
+    run_flush();
+    empty_closure = last_closure;
+    longest = 0;
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      int row;
+      int entries;
+      row = rand_below(BANK_ROWS);
+      reg_write_word(REG_HITS, 32'd0);
+      for (int t = 0; t < 12; t++) begin
+        index[0] = {18'd0, index_at[b][row][t % 2]};
+        value[0] = small_value();
+        for (int k = 1; k < LANE_COUNT; k++) begin
+          index[k] = out_of_range_index();
+          value[k] = rand32();
+        end
+        push_beat(index, value);
+      end
+      wait_ingress_empty();
+      wait_cycles(16);
+      reg_read(REG_HITS, hits);
+      entries = 12 - int'(hits);
+      run_flush();
+      if (last_closure - empty_closure > longest) longest = last_closure - empty_closure;
+      if (last_closure - empty_closure > 5 * entries + 8) begin
+        fail($sformatf("FLUSH of %0d entries of one row in bank %0d took %0d cycles more than an empty one",
+                       entries, b, last_closure - empty_closure));
+      end
+    end
+    $display("FLUSH of one row: at most %0d cycles more than an empty FLUSH (%0d cycles)", longest, empty_closure);
+  endtask
+
+  // Writes a command while a backlog still streams in. Beats not taken when reg_ack rises
+  // are withdrawn. Ingress is closed by then, so none of them was accepted.
+  task automatic command_in_backlog(input bit [BANK_COUNT-1:0] banks, input int beats_per_bank,
+                                    input int macro_offset, input logic [31:0] command,
+                                    input bit clear);
+    int bank_count;
+    bank_count = $countones(banks);
+    if (command == CMD_DRAIN && clear != cur_clear_on_drain) write_control(cur_fp32, clear);
+    ing_gap_percent = 10;
+    fill_backlog_lists(macro_offset);
+    push_backlog(banks, beats_per_bank);
+    wait_accepted(accepted_beats + longint'(bank_count * beats_per_bank * 3 / 4));
+    fork
+      begin
+        wait (reg_req == 1'b1 && reg_ack == 1'b1);
+        ingress_abort();
+      end
+    join_none
+    if (command == CMD_DRAIN) run_drain(clear, 1'b0);
+    else reg_write_word(REG_COMMAND, command);
+    ing_gap_percent = 0;
+  endtask
+
   // ==========================================================================
   // Register port
   // ==========================================================================
@@ -676,17 +928,24 @@ module sue_tb;
   bit          reg_request_pending;
   bit          reg_request_write;
   bit          reg_request_immediate;
+  bit          reg_request_chained;
+  int          reg_request_hold;
   logic [7:0]  reg_request_address;
   logic [31:0] reg_request_data;
   logic [31:0] reg_response_data;
   bit          reg_response_done;
 
-  // Four-phase access. done is 0 when a register-port reset abandoned the access.
+  // Four-phase access. done is 0 when a register-port reset abandoned the access. With
+  // chained, the access returns in the time step where reg_ack falls, so that the next one
+  // can raise reg_req at once. hold keeps reg_req high for more reg_clk cycles after reg_ack.
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit done, input bit immediate = 1'b0);
+                            output logic [31:0] read_data, output bit done, input bit immediate = 1'b0,
+                            input bit chained = 1'b0, input int hold = 0);
     while (reg_port_taken) @(reg_slot_done);
     reg_port_taken = 1'b1;
     reg_request_immediate = immediate;
+    reg_request_chained = chained;
+    reg_request_hold = hold;
     reg_request_write = write;
     reg_request_address = address;
     reg_request_data = data;
@@ -701,14 +960,15 @@ module sue_tb;
     forever begin
       wait (reg_request_pending == 1'b1);
       reg_handshake(reg_request_write, reg_request_address, reg_request_data, reg_response_data,
-                    reg_response_done, reg_request_immediate);
+                    reg_response_done, reg_request_immediate, reg_request_chained, reg_request_hold);
       reg_request_pending = 1'b0;
     end
   endtask
 
   // With immediate, reg_req rises at once instead of at the next reg_clk drive point.
   task automatic reg_handshake(input bit write, input logic [7:0] address, input logic [31:0] data,
-                               output logic [31:0] read_data, output bit done, input bit immediate);
+                               output logic [31:0] read_data, output bit done, input bit immediate,
+                               input bit chained, input int hold);
     int waited;
     done = 1'b0;
     read_data = 32'd0;
@@ -742,15 +1002,25 @@ module sue_tb;
       end
     end while (!reg_ack);
     read_data = reg_rdata;
+    repeat (hold) begin
+      @(reg_slot_done);
+      if (!reg_rst_n) return;
+      if (!reg_ack) begin
+        fail("reg_ack fell while reg_req was held high");
+        break;
+      end
+      if (reg_rdata != read_data && !write) fail("reg_rdata changed while reg_ack was high");
+    end
     #(reg_drive_delay - reg_monitor_delay);
     if (!reg_rst_n) return;
     reg_req = 1'b0;
     waited = 0;
     while (reg_ack) begin
-      @(reg_slot_done);
+      if (chained) @(reg_ack or reg_slot_done);
+      else @(reg_slot_done);
       if (!reg_rst_n) return;
       waited++;
-      if (waited > REG_TIMEOUT) begin
+      if (waited > 2 * REG_TIMEOUT) begin
         fail("reg_ack did not fall");
         return;
       end
@@ -784,6 +1054,91 @@ module sue_tb;
   function automatic logic [31:0] status_idle();
     return 32'h0000_0004;
   endfunction
+
+  // Accesses back to back, reads and writes mixed. Each request rises in the time step where
+  // reg_ack of the one before falls, while the acknowledge of a core access may still be
+  // crossing. A read that took the old acknowledge would return the value of the access
+  // before, so consecutive reads go to registers of different values. Some requests are held
+  // high for up to three cycles after reg_ack, as a slow master may. Ingress must be idle.
+  task automatic register_chain(input int count);
+    bit hits_known;
+    bit refused;
+    hits_known = 1'b0;
+    refused = 1'b0;
+    for (int n = 0; n < count; n++) begin
+      bit write;
+      bit check;
+      bit done;
+      logic [7:0] address;
+      logic [31:0] data;
+      logic [31:0] expected;
+      logic [31:0] value;
+      write = 1'b0;
+      check = 1'b1;
+      data = rand32();
+      expected = 32'd0;
+      case (rand_below(12))
+        0, 1: begin
+          address = REG_ID;
+          expected = ENGINE_ID;
+        end
+        2: begin
+          address = REG_CONTROL;
+          expected = {30'd0, cur_clear_on_drain, cur_fp32};
+        end
+        3: begin
+          write = 1'b1;
+          address = REG_CONTROL;
+          data = {30'd0, !cur_clear_on_drain, cur_fp32};
+        end
+        4: begin
+          address = REG_STATUS;
+          expected = status_idle() | {30'd0, refused, 1'b0};
+        end
+        5: begin
+          write = 1'b1;
+          address = REG_COMMAND;
+          data = chance(50) ? 32'd0 : 32'(5 + rand_below(3));
+          refused = 1'b1;
+        end
+        6: begin
+          write = 1'b1;
+          address = REG_STATUS;
+          data = 32'h0000_0002;
+          refused = 1'b0;
+        end
+        7: begin
+          address = REG_ACCEPTED;
+          expected = 32'(expect_accepted);
+        end
+        8: begin
+          address = REG_DROPPED;
+          expected = 32'(expect_dropped);
+        end
+        9: begin
+          write = 1'b1;
+          address = REG_DROPPED + 8'(rand_below(3));
+          if (address == REG_DROPPED) expect_dropped = 0;
+          if (address == REG_ACCEPTED) expect_accepted = 0;
+          if (address == REG_HITS) hits_known = 1'b1;
+        end
+        10: begin
+          address = REG_HITS;
+          check = hits_known;
+        end
+        default: begin
+          write = chance(50);
+          address = 8'h40 + 8'(rand_below(64));
+        end
+      endcase
+      reg_access(write, address, data, value, done, n > 0, 1'b1, chance(40) ? 1 + rand_below(3) : 0);
+      if (!done) fail($sformatf("chained access %0d to address %02h abandoned", n, address));
+      else if (write && address == REG_CONTROL) cur_clear_on_drain = data[1];
+      else if (!write && check && value != expected) begin
+        fail($sformatf("chained read %0d of address %02h returns %08h, expected %08h", n, address, value, expected));
+      end
+    end
+  endtask
 
   // ==========================================================================
   // Commands
@@ -904,6 +1259,14 @@ module sue_tb;
     wait_cycles(6);
     mbist_start = 1'b0;
   endtask
+
+  // fail bit of one macro in every bank
+  function automatic logic [39:0] macro_in_every_bank(input int macro);
+    logic [39:0] bits;
+    bits = '0;
+    for (int b = 0; b < BANK_COUNT; b++) bits[5 * b + macro] = 1'b1;
+    return bits;
+  endfunction
 
   task automatic check_bist_result(input logic [39:0] expected_bits, input string what);
     logic [31:0] status;
@@ -1262,6 +1625,22 @@ module sue_tb;
     check_counters("pipeline");
     reg_read(REG_HITS, hits);
     if (64'(hits) > expect_accepted) fail($sformatf("HITS %0d exceeds %0d accepted pairs", hits, expect_accepted));
+
+    // Twin halves in flight, INT32. Each stream starts from empty combiners with its own
+    // seed, so that it repeats exactly.
+    run_type_simple(1'b0);
+    random_state = 64'd831068972;
+    push_twin_stress(1200, 0, 30, 8, 1'b1, 1'b0);
+    wait_ingress_empty();
+    run_flush();
+    random_state = 64'd56515108;
+    push_twin_stress(1200, 0, 30, 8, 1'b1, 1'b0);
+    wait_ingress_empty();
+    run_flush();
+    push_evict_again(800);
+    wait_ingress_empty();
+    run_drain(1'b0);
+    check_counters("twin halves");
   endtask
 
   // ==========================================================================
@@ -1589,6 +1968,31 @@ module sue_tb;
     drn_gap_percent = 25;
     run_drain(1'b0);
     check_counters("commands");
+
+    // DRAIN while a backlog in bank 2 streams in, then with clear on drain in bank 7, INT32
+    run_type_simple(1'b0);
+    drn_mode = DRN_RANDOM;
+    drn_gap_percent = 20;
+    command_in_backlog(8'h04, 60, 2, CMD_DRAIN, 1'b0);
+    finish_drain();
+    command_in_backlog(8'h80, 60, 3, CMD_DRAIN, 1'b1);
+    finish_drain();
+
+    // Combiners holding drain row 0 only: the last flush writes go to the row that a drain
+    // reads first and that CLEAR zeroes first.
+    drn_mode = DRN_ALWAYS;
+    push_row_zero_burst(6);
+    wait_ingress_empty();
+    run_drain(1'b0);
+    push_row_zero_burst(6);
+    wait_ingress_empty();
+    run_clear();
+    twin_flushes();
+    flush_time();
+    push_row_zero_burst(2);
+    wait_ingress_empty();
+    run_drain(1'b0);
+    check_counters("backlogs");
   endtask
 
   // ==========================================================================
@@ -1682,6 +2086,41 @@ module sue_tb;
     drn_gap_percent = 10;
     run_drain(1'b0);
     check_counters("core reset");
+
+    // FLUSH written while a backlog in every bank streams in, then a core reset, which
+    // drops whatever the flush left in a queue or combiner
+    run_type_simple(1'b0);
+    command_in_backlog(8'hFF, 56, 0, CMD_FLUSH, 1'b0);
+    poll_idle();
+    sue_ref::table_commit_all();
+    core_reset(16, 1'b0, 1'b1);
+    wait_ready(60);
+
+    // Core resets while drain beats flow, in pass 0 and in pass 1. The table is unchanged
+    // and the next drain gives exactly 2,048 beats.
+    drn_mode = DRN_ALWAYS;
+    run_drain(1'b0, 1'b0);
+    wait (drain_beat >= 600);
+    core_reset(16, 1'b0, 1'b0);
+    wait_ready(60);
+    drn_mode = DRN_RANDOM;
+    drn_gap_percent = 20;
+    run_drain(1'b0, 1'b0);
+    wait (drain_beat >= 1400);
+    core_reset(16, 1'b0, 1'b0);
+    wait_ready(60);
+    run_drain(1'b0);
+
+    // the same with every beat on bank 6 alone
+    run_type_simple(1'b0);
+    command_in_backlog(8'h40, 60, 1, CMD_FLUSH, 1'b0);
+    poll_idle();
+    sue_ref::table_commit_all();
+    core_reset(16, 1'b0, 1'b1);
+    wait_ready(60);
+    drn_mode = DRN_ALWAYS;
+    run_drain(1'b0);
+    check_counters("resets after a backlog");
   endtask
 
   // ==========================================================================
@@ -1925,6 +2364,9 @@ module sue_tb;
     push_random_beats(100);
     wait_ingress_empty();
     check_counters("random beats");
+    register_chain(80);
+    if (cur_clear_on_drain) write_control(cur_fp32, 1'b0);
+    reg_write_word(REG_STATUS, 32'h0000_0002);
 
     // TYPE change: BUSY and COMMAND 5 while a backlog in one bank is flushed
     for (int t = 0; t < 30; t++) begin
@@ -2016,10 +2458,20 @@ module sue_tb;
     logic [31:0] status;
 
     start_engine();
+
+    // BIST from the pin right after the core reset, before any other command
+    rises = mbist_done_rises;
+    from = cycle;
+    pulse_mbist_start();
+    wait_mbist_done(rises);
+    poll_idle();
+    check_bist_result(40'd0, "BIST right after a core reset");
+    erase_before_closure(from, "BIST right after a core reset");
+
     run_clear();
     make_random_sets();
 
-    // BIST from the register port
+    // BIST from the register port right after CLEAR
     rises = mbist_done_rises;
     from = cycle;
     start = cycle;
@@ -2053,6 +2505,33 @@ module sue_tb;
     drn_gap_percent = 10;
     run_drain(1'b0);
     check_counters("after BIST");
+
+    // Backlog in every bank, a core reset in the middle of it, and BIST written from the
+    // first reg_clk cycle after the reset. The queues had been read before the reset.
+    fill_backlog_lists(1);
+    push_backlog(8'hFF, 40);
+    wait_accepted(accepted_beats + 200);
+    rises = mbist_done_rises;
+    from = cycle;
+    fork
+      core_reset(16, 1'b0, 1'b1);
+      begin
+        logic [31:0] unused;
+        bit done;
+        wait (rst_n == 1'b0);
+        wait (rst_n == 1'b1);
+        reg_access(1'b1, REG_COMMAND, CMD_BIST, unused, done, 1'b1);
+        if (!done) fail("BIST write after a core reset abandoned");
+      end
+    join
+    wait_mbist_done(rises);
+    poll_idle();
+    check_bist_result(40'd0, "BIST after a core reset in a backlog");
+    erase_before_closure(from, "BIST after a core reset in a backlog");
+    push_random_beats(100);
+    wait_ingress_empty();
+    run_drain(1'b0);
+    check_counters("after BIST in a backlog");
   endtask
 
   task automatic test_bist_fault();
@@ -2091,6 +2570,39 @@ module sue_tb;
     poll_idle();
     sue_fault_pkg::fault_enable = 1'b0;
     check_bist_result(40'd1 << (5 * 6 + 4), "BIST with a queue fault");
+
+    // faults in table macro 1 of every bank, in every queue macro, then none
+    sue_fault_pkg::fault_path = "u_table_ram1.";
+    sue_fault_pkg::fault_bit = 60;
+    sue_fault_pkg::fault_value = 1'b1;
+    sue_fault_pkg::fault_enable = 1'b1;
+    rises = mbist_done_rises;
+    reg_write_word(REG_COMMAND, CMD_BIST);
+    wait_mbist_done(rises);
+    poll_idle();
+    sue_fault_pkg::fault_enable = 1'b0;
+    check_bist_result(macro_in_every_bank(1), "BIST with a fault in table macro 1 of every bank");
+    sue_fault_pkg::fault_path = "u_queue_ram.";
+    sue_fault_pkg::fault_bit = 0;
+    sue_fault_pkg::fault_value = 1'b1;
+    sue_fault_pkg::fault_enable = 1'b1;
+    rises = mbist_done_rises;
+    pulse_mbist_start();
+    wait_mbist_done(rises);
+    poll_idle();
+    sue_fault_pkg::fault_enable = 1'b0;
+    check_bist_result(macro_in_every_bank(4), "BIST with a fault in every queue macro");
+    rises = mbist_done_rises;
+    reg_write_word(REG_COMMAND, CMD_BIST);
+    wait_cycles(12);
+    if (mbist_done || mbist_fail) fail("BIST results not cleared at the start of a BIST after failing runs");
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_BIST_DONE] || status[STATUS_BIST_FAIL] || !status[STATUS_BUSY]) begin
+      fail($sformatf("STATUS %08h in a BIST after failing runs", status));
+    end
+    wait_mbist_done(rises);
+    poll_idle();
+    check_bist_result(40'd0, "BIST after failing runs");
 
     // traffic afterwards
     for (int t = 0; t < 20; t++) begin
@@ -2158,8 +2670,10 @@ module sue_tb;
     seen_drn_data = '0;
     seen_mbist_done = 1'b0;
     seen_reg_ack = 1'b0;
+    reg_req_at_edge = 1'b0;
     ready_low_start = 0;
     ready_low_run = 0;
+    last_closure = 0;
     closure_starts.delete();
     core_reset_edges = 0;
     reg_reset_edges = 0;
@@ -2169,6 +2683,8 @@ module sue_tb;
     reg_port_taken = 1'b0;
     reg_request_pending = 1'b0;
     reg_request_immediate = 1'b0;
+    reg_request_chained = 1'b0;
+    reg_request_hold = 0;
     sue_fault_pkg::fault_enable = 1'b0;
     sue_fault_pkg::collision_check = 1'b0;
 
@@ -2216,6 +2732,7 @@ module sue_tb;
       end
       forever begin
         @(posedge reg_clk);
+        reg_req_at_edge = reg_req;
         #(reg_monitor_delay);
         reg_slot();
         ->reg_slot_done;
