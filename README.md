@@ -34,7 +34,7 @@ the commit it ran on.
 | Layers | bank M1 to M6, top M1 to M7, M8 and M9 supply only | set in the flow; not yet routed | - |
 | Static IR drop | 3% at 1.25 times peak (0.5% bank, 1.9% top) | not run | - |
 | Idle power | at most 15% of full load | not run (estimate 7 to 10% in the plan) | - |
-| Mutants caught | 26 of 30, 14 of 20 in control | bank: passes (27 of 30, 15 of 20); top: 25 of 30 (miss), control passes | CI run of 1d18f41 |
+| Mutants caught | 26 of 30, 14 of 20 in control | bank 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | signoff --only mutants, 43cc936 |
 
 ## Layout of the repository
 
