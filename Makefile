@@ -16,11 +16,15 @@ include flow/flow.mk
 # Stages of one block
 # ------------------------------------------------------------------
 
-.PHONY: floorplan place groute views check_floorplan
+.PHONY: floorplan place groute cts route final gds views check_floorplan
 
 floorplan: $(BUILD_DIR)/$(BLOCK)/$(FLOORPLAN_DB)
 place:     $(BUILD_DIR)/$(BLOCK)/$(PLACE_DB)
 groute:    $(BUILD_DIR)/$(BLOCK)/$(GROUTE_DB)
+cts:       $(BUILD_DIR)/$(BLOCK)/$(CTS_DB)
+route:     $(BUILD_DIR)/$(BLOCK)/$(ROUTE_DB)
+final:     $(BUILD_DIR)/$(BLOCK)/$(FINAL_DB)
+gds:       $(BUILD_DIR)/$(BLOCK)/6_final.gds
 views:     $(BANK_VIEWS)
 
 check_floorplan: $(BUILD_DIR)/$(BLOCK)/$(PLACE_DB)
@@ -33,8 +37,8 @@ check_floorplan: $(BUILD_DIR)/$(BLOCK)/$(PLACE_DB)
 
 .PHONY: bank top
 
-bank: $(BUILD_DIR)/sue_bank/$(GROUTE_DB) $(BANK_VIEWS)
-top:  $(BUILD_DIR)/sue_engine/$(GROUTE_DB)
+bank: $(BUILD_DIR)/sue_bank/6_final.gds $(BANK_VIEWS)
+top:  $(BUILD_DIR)/sue_engine/6_final.gds
 
 ifeq ($(wildcard flow/synth.mk),)
 .PHONY: synth

@@ -36,11 +36,12 @@ BANK_VIEWS = $(BUILD_DIR)/sue_bank/views/sue_bank.lef \
 # A stage reruns when the hash of its inputs changes, never on dates alone:
 # the checkout is laid anew while build/ survives. A stamp holds the hash
 # of a stage's scripts, settings, constraints and the stamp of the stage
-# before it, and is replaced only when that hash differs.
+# before it, and is replaced only when that hash differs. The rules in this
+# file are not hashed, so that editing a later rule leaves earlier stages.
 FLOW_LIB = $(sort $(wildcard flow/lib/*.tcl))
 
 # $(call stamp_inputs,block,stage script)
-stamp_inputs = $(FLOW_LIB) flow/flow.mk flow/stages/$(2) \
+stamp_inputs = $(FLOW_LIB) flow/stages/$(2) \
                $(sort $(wildcard flow/$(1)/*.tcl)) \
                $(sort $(wildcard $(SDC_DIR)/$(1)/*.sdc $(SDC_DIR)/common/*.sdc))
 
@@ -65,7 +66,7 @@ GUI_SESSION = QT_QPA_PLATFORM=offscreen
 # Rules for one block
 # ------------------------------------------------------------------
 
-# $(call block_rules,block,extra floorplan prerequisites,their stamps)
+# $(call block_rules,block,extra floorplan prerequisites,their stamps,partition GDS)
 define block_rules
 $(BUILD_DIR)/$(1)/stamps/floorplan: $(BUILD_DIR)/$(1)/$(SYNTH_NETLIST) $(2) FORCE
 	$$(call write_stamp,$(BUILD_DIR)/$(1)/$(SYNTH_NETLIST) $(3) $(call stamp_inputs,$(1),floorplan.tcl) $(SCAN_TCL))
@@ -85,10 +86,63 @@ $(BUILD_DIR)/$(1)/stamps/groute: $(BUILD_DIR)/$(1)/$(PLACE_DB) FORCE
 
 $(BUILD_DIR)/$(1)/$(GROUTE_DB): $(BUILD_DIR)/$(1)/stamps/groute
 	$$(call run_stage,$(1),groute,groute.tcl,$(GUI_SESSION),-gui)
+
+$(BUILD_DIR)/$(1)/stamps/cts: $(BUILD_DIR)/$(1)/$(PLACE_DB) FORCE
+	$$(call write_stamp,$(BUILD_DIR)/$(1)/stamps/place $(call stamp_inputs,$(1),cts.tcl))
+
+$(BUILD_DIR)/$(1)/$(CTS_DB): $(BUILD_DIR)/$(1)/stamps/cts
+	$$(call run_stage,$(1),cts,cts.tcl)
+
+$(BUILD_DIR)/$(1)/stamps/route: $(BUILD_DIR)/$(1)/$(CTS_DB) FORCE
+	$$(call write_stamp,$(BUILD_DIR)/$(1)/stamps/cts $(call stamp_inputs,$(1),route.tcl))
+
+$(BUILD_DIR)/$(1)/$(ROUTE_DB): $(BUILD_DIR)/$(1)/stamps/route
+	$$(call run_stage,$(1),route,route.tcl)
+
+$(BUILD_DIR)/$(1)/stamps/final: $(BUILD_DIR)/$(1)/$(ROUTE_DB) FORCE
+	$$(call write_stamp,$(BUILD_DIR)/$(1)/stamps/route $(call stamp_inputs,$(1),final.tcl))
+
+$(BUILD_DIR)/$(1)/$(FINAL_DB) $(BUILD_DIR)/$(1)/6_final.def $(BUILD_DIR)/$(1)/6_final.v $(BUILD_DIR)/$(1)/6_final.spef &: $(BUILD_DIR)/$(1)/stamps/final
+	$$(call run_stage,$(1),final,final.tcl)
+	$$(call run_stage,$(1),pictures,pictures.tcl,$(GUI_SESSION),-gui)
+
+$(BUILD_DIR)/$(1)/6_final.gds: $(BUILD_DIR)/$(1)/$(FINAL_DB) $(BUILD_DIR)/$(1)/klayout.lyt $(4)
+	$$(call stream_gds,$(1),$(4))
 endef
 
-$(eval $(call block_rules,sue_bank,,))
-$(eval $(call block_rules,sue_engine,$(BANK_VIEWS),$(BUILD_DIR)/sue_bank/stamps/views))
+$(eval $(call block_rules,sue_bank,,,))
+$(eval $(call block_rules,sue_engine,$(BANK_VIEWS),$(BUILD_DIR)/sue_bank/stamps/views,$(BUILD_DIR)/sue_bank/6_final.gds))
+
+# ------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------
+
+# KLayout reads the DEF with the LEFs named in its technology file, by
+# paths from the DEF's folder. Cells take their layout from the kit's GDS;
+# the SRAMs have none and stay empty.
+KLAYOUT_TEMPLATE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+FLOW_UTILS       = $(dir $(PLATFORM_DIR:/=))../util
+CELL_GDS         = $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds))
+TECH_LEF         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS        = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS_sue_bank   = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+MACRO_LEFS_sue_engine = $(BUILD_DIR)/sue_bank/views/sue_bank.lef
+
+$(BUILD_DIR)/%/klayout.lyt: $(KLAYOUT_TEMPLATE)
+	@mkdir -p $(@D)
+	python3 $(FLOW_UTILS)/generate_klayout_tech.py --template $< --output $@ \
+	  --reference-dir $(@D) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$*)
+
+# $(call stream_gds,block,partition GDS)
+define stream_gds
+	cd $(CURDIR) && GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz \
+	  -rd design_name=$(1) -rd in_def=$(BUILD_DIR)/$(1)/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(2)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$(BUILD_DIR)/$(1)/6_final.partial.gds \
+	  -rd tech_file=$(BUILD_DIR)/$(1)/klayout.lyt \
+	  -r $(FLOW_UTILS)/def2stream.py 2>&1 | tee $(BUILD_DIR)/$(1)/logs/gds.log
+	mv -f $(BUILD_DIR)/$(1)/6_final.partial.gds $(BUILD_DIR)/$(1)/6_final.gds
+endef
 
 # ------------------------------------------------------------------
 # Partition views for the top
@@ -96,8 +150,8 @@ $(eval $(call block_rules,sue_engine,$(BANK_VIEWS),$(BUILD_DIR)/sue_bank/stamps/
 
 # Each corner is written in a session of its own: with both loaded, the
 # fast view takes the slow clock-to-output.
-$(BUILD_DIR)/sue_bank/stamps/views: $(BUILD_DIR)/sue_bank/$(PLACE_DB) FORCE
-	$(call write_stamp,$(BUILD_DIR)/sue_bank/stamps/place $(call stamp_inputs,sue_bank,views.tcl))
+$(BUILD_DIR)/sue_bank/stamps/views: $(BUILD_DIR)/sue_bank/$(FINAL_DB) FORCE
+	$(call write_stamp,$(BUILD_DIR)/sue_bank/stamps/final $(call stamp_inputs,sue_bank,views.tcl))
 
 $(BANK_VIEWS) &: $(BUILD_DIR)/sue_bank/stamps/views
 	$(call run_stage,sue_bank,views_slow,views.tcl)

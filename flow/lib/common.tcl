@@ -111,6 +111,34 @@ proc open_stage {file} {
   set_design_rules
 }
 
+# From the clock tree on, stages repair at the slow and fast corners at once.
+proc open_stage_corners {file} {
+  global build_dir macro_libs
+  set path [file join $build_dir $file]
+  if {![file exists $path]} {
+    error "stage database $path is missing"
+  }
+  read_db $path
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [concat [cell_libraries $corner] [dict get $macro_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_constraints flow
+  set_parasitics
+  set_dont_use_cells
+  set_design_rules
+}
+
+# The SDC's port budgets follow the built tree (at_mean_arrival), so it is
+# read again once the tree stands.
+proc constrain_built_tree {} {
+  set ::clock_tree_built 1
+  read_constraints flow
+  set_propagated_clock [all_clocks]
+}
+
 # Written under a temporary name first, so a failed stage leaves no database.
 proc save_stage {file} {
   global build_dir block_name stage_start
@@ -215,6 +243,21 @@ proc report_stage {} {
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $path
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
   report_cell_usage -file [file join $report_dir $stage.cells.rpt]
+}
+
+# Setup and hold at each corner of a session that holds both.
+proc report_corners {} {
+  global report_dir
+  set stage [stage_name]
+  foreach corner {slow fast} {
+    write_metric setup_wns_ps_$corner [format %.1f [sta::worst_slack -corner $corner -max]]
+    write_metric hold_wns_ps_$corner  [format %.1f [sta::worst_slack -corner $corner -min]]
+    set path [file join $report_dir $stage.$corner.timing.rpt]
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 > $path
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -digits 1 >> $path
+    report_clock_skew -scenes $corner -digits 1 >> $path
+  }
+  write_metric hold_tns_ps [format %.1f [sta::total_negative_slack -min]]
 }
 
 # Port names that match a pattern, buses in ascending bit order.

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # views.tcl
-# Abstract and timing view of the placed partition
+# Abstract and timing view of the routed partition
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. lib common.tcl]
@@ -13,14 +13,15 @@ set corner   [lindex [split [stage_name] _] end]
 set view_dir [file join $build_dir views]
 file mkdir $view_dir
 
-read_db [file join $build_dir 3_place.odb]
+read_db [file join $build_dir 6_final.odb]
 read_libraries $corner
+set ::clock_tree_built 1
 read_constraints views
-set_parasitics
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef [file join $build_dir 6_final.spef]
 
-# The clock is still ideal, and the model must not count a source latency.
-set_clock_latency -source 0 [all_clocks]
+# The arcs carry the bank's own clock tree; the top's tree then clocks
+# each bank early by that insertion delay.
 write_timing_model -library_name ${block_name}_$corner -cell_name $block_name \
   [file join $view_dir ${block_name}_$corner.lib]
 

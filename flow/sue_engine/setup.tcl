@@ -52,6 +52,17 @@ set place_routability 0
 set scan_chain_count  17
 
 # ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer      BUFx12_ASAP7_75t_L
+set cts_cluster_size     16
+set cts_cluster_diameter 30
+set setup_margin         10
+set hold_margin          15
+
+# ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
 
@@ -60,3 +71,12 @@ set max_routing_layer       M7
 set min_clock_routing_layer M4
 set groute_adjustment       0.25
 set spine_picture           1
+set droute_iterations       64
+# Fill goes in every threshold flavour, since a filler must match the
+# implant of the cells beside it.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$vt
+  }
+}
