@@ -62,10 +62,13 @@ bench:
 xcheck:
 	tclsh tests/xcheck/run_xcheck.tcl
 
-# The routed flow (clock tree, detailed route, GDS, hand-off views) is not
-# written yet, so a whole sign-off run cannot be made.
+# Both levels to GDS, then sign-off and the project's own checks; the
+# elapsed time is printed at the end.
 signoff:
-	@echo "make signoff: the flow stops at global route; no GDS to sign off"; exit 1
+	@start=$$(date +%s); status=0; \
+	$(MAKE) bank top || status=$$?; \
+	if [ $$status -eq 0 ]; then bash scripts/signoff.sh || status=$$?; fi; \
+	echo "make signoff: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 ci:
 	bash .ci/run

@@ -53,7 +53,7 @@ write_metric hold_wns_ps_tree  [format %.1f [sta::worst_slack -min]]
 # partition alone, so hold is repaired with a margin.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement
 

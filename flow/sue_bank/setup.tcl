@@ -55,6 +55,7 @@ set cts_cluster_size     16
 set cts_cluster_diameter 30
 set setup_margin         10
 set hold_margin          15
+set hold_buffer_percent  20
 
 # ------------------------------------------------------------------
 # Routing

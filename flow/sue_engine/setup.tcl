@@ -61,6 +61,10 @@ set cts_cluster_size     16
 set cts_cluster_diameter 30
 set setup_margin         10
 set hold_margin          15
+# The top's flops wait about 300 ps behind the banks' pins to match the
+# banks' own trees, and adjacent scan flops on gated and free branches
+# then need many small hold buffers.
+set hold_buffer_percent  50
 
 # ------------------------------------------------------------------
 # Routing
