@@ -8,22 +8,29 @@ Runs
 
 Every run that decided something is listed in the following table, newest
 last. Timing is setup at the slow corner (SS, 0.63 V, 100 C) in the ``func``
-mode with 5% OCV and 35 ps uncertainty, ideal clocks and placement or
-global-route parasitics. Area is standard-cell area without the macros.
-Hold and DRC need a clock tree and detailed routing, which no run has
-reached yet; they are marked with a dash.
+mode with 5% OCV and 35 ps uncertainty, with ideal clocks up to global route
+and propagated clocks from the clock tree on. Hold is the worse of the slow
+and fast corners, and DRC is the router's marker count. Area is standard-cell
+area without the macros. A dash marks a figure that the stage does not give.
 
-===  =====  =======  =============  ======  =======  ====  ========  ===  ==============  ===================
-Run  Level  Commit   Stage reached  WNS ps  TNS ps   Hold  Overflow  DRC  Area um2        Record
-===  =====  =======  =============  ======  =======  ====  ========  ===  ==============  ===================
-1    bank   82faabf  synthesis x3   -       -        -     -         -    1,273 to 2,035  combiner_trial.rst
-2    bank   27de750  global route   +187.5  0        -     0         -    2,357           first_placement.rst
-3    top    27de750  global route   -215.2  -10,087  -     0         -    6,442           first_placement.rst
-4    bank   ee1a432  global route   +111.4  0        -     0         -    2,287           top_groute.rst
-5    top    ee1a432  global route   -37.9   -252.9   -     0         -    6,601           top_groute.rst
-===  =====  =======  =============  ======  =======  ====  ========  ===  ==============  ===================
+===  =====  =======  =============  ======  =======  ======  ========  =====  ==============  ===================
+Run  Level  Commit   Stage reached  WNS ps  TNS ps   Hold    Overflow  DRC    Area um2        Record
+===  =====  =======  =============  ======  =======  ======  ========  =====  ==============  ===================
+1    bank   82faabf  synthesis x3   -       -        -       -         -      1,273 to 2,035  combiner_trial.rst
+2    bank   27de750  global route   +187.5  0        -       0         -      2,357           first_placement.rst
+3    top    27de750  global route   -215.2  -10,087  -       0         -      6,442           first_placement.rst
+4    bank   ee1a432  global route   +111.4  0        -       0         -      2,287           top_groute.rst
+5    top    ee1a432  global route   -37.9   -252.9   -       0         -      6,601           top_groute.rst
+6    bank   3f97c8c  GDS, sign-off  +66.5   0        +10.8   0         0      2,430           first_full_pass.rst
+7    top    70417db  GDS            -71.6   -628.2   -5.3    0         2,239  7,846           first_full_pass.rst
+===  =====  =======  =============  ======  =======  ======  ========  =====  ==============  ===================
 
 Run 1 gives the bank at 8, 16 and 24 combiner entries. Runs 2 and 3 read WNS
 at placement and found the drain-ready fan-out at the top, fixed in the RTL
 before run 5. Runs 4 and 5 read WNS after global route and the repair that
 follows it; their placement figures are in the record.
+
+Runs 6 and 7 are the first full pass: both levels from placement to GDS on
+the RTL of commit cfaeefd, each followed by a whole sign-off run. The stage
+metrics of both levels are in ``stage_table.rst``, written by
+``scripts/run_table.py`` from the flow's reports.

@@ -75,9 +75,9 @@ set max_routing_layer       M7
 set min_clock_routing_layer M4
 set groute_adjustment       0.25
 set spine_picture           1
-# The first full pass of the top stops the detailed router after two
-# passes: one pass over the die takes about 40 minutes on 14 threads, and
-# the layout goes to sign-off with the markers that remain.
+# The detailed router stops after its third pass (the value is the index
+# of the last pass): one pass over the top takes about 40 minutes on 14
+# threads, and the layout goes to sign-off with the markers that remain.
 set droute_iterations       2
 # Fill goes in every threshold flavour, since a filler must match the
 # implant of the cells beside it.

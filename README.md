@@ -9,11 +9,19 @@ top level, `sue_engine`, whose shared logic sits in a horizontal spine, and
 one hardened partition, `sue_bank`, placed eight times with five SRAM macros
 each (40 in all).
 
-![Top level after global route: eight banks around the spine](runs/pictures/sue_engine_layout.png)
+![Top level after detailed routing: eight banks around the spine](runs/pictures/sue_engine_routed.png)
 
-The design is **not signed off**. It has been taken through placement and
-global route at both levels; clock trees, detailed routing, GDS and a whole
-sign-off run have not been made yet.
+![Bank after detailed routing: four table macros at the sides, the queue macro at the pin edge](runs/pictures/sue_bank_routed.png)
+
+The design is **not signed off**. Both levels have been taken from RTL to
+GDS once and through a whole sign-off run (`runs/first_full_pass.rst`). The
+bank signs off OPEN, with one electrical check in the pending list. The top
+misses setup at its drain outputs and hold by a few ps, and its detailed
+routing was stopped with 2,239 markers; its whole sign-off run was started
+on the routed GDS, and its result is not in this record.
+
+The RTL is frozen at commit cfaeefd. A later change to `rtl/` needs a reason
+from a report, a review finding or a failing test, given in its commit.
 
 ## Targets and results
 
@@ -22,18 +30,22 @@ the commit it ran on.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, WNS >= 0 (placement goal >= -59 ps) | placement: bank +154.7 ps, top +17.7 ps; global route: bank +111.4 ps, top -37.9 ps | top_groute, ee1a432 |
-| Hold at FF, 8 ps uncertainty | >= 0 | not measured (no clock tree yet) | - |
-| Register clock | 4,000 ps, asynchronous | met at placement | top_groute, ee1a432 |
-| Throughput, sustained workload | 8,000 pairs and 8,000 updates per 1,000 cycles | 8,000 and 8,000 | bench run workload, 528eca6 |
-| Bank utilization | 52% | 52.9% | top_groute, ee1a432 |
-| Die outline | about 2:1 | 477.4 x 247.9 um (1.93:1) | top_groute, ee1a432 |
-| Channels between partitions | at most 10 um | 8.3 um | top_groute, ee1a432 |
-| Instances as placed | bank about 26,000, top about 15,000 (estimates) | bank 17,357, top 40,277 (no clock tree or hold buffers yet) | top_groute, ee1a432 |
-| SLVT share | at most 35% of cells at each level | bank 4.9%, top 0.8% (synthesis) | synthesis, b705b3b |
-| Layers | bank M1 to M6, top M1 to M7, M8 and M9 supply only | set in the flow; not yet routed | - |
-| Static IR drop | 3% at 1.25 times peak (0.5% bank, 1.9% top) | not run | - |
-| Idle power | at most 15% of full load | not run (estimate 7 to 10% in the plan) | - |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, WNS >= 0 | bank +66.5 ps (sign-off, all modes); top -71.6 ps, TNS -628 ps, at the drain outputs (flow's final report) | first_full_pass, 3f97c8c (bank), 70417db (top) |
+| Hold at FF and SS, 8 ps uncertainty | >= 0 | bank +10.8 ps; top -5.3 ps at FF and -2.9 ps at SS, TNS -7.4 ps | first_full_pass |
+| Flat timing, top with eight banks | setup and hold >= 0 in every mode and corner | not read in this record | first_full_pass |
+| Register clock | 4,000 ps, asynchronous | +1,990.8 ps at SS | first_full_pass |
+| Throughput, sustained workload | 8,000 pairs and 8,000 updates per 1,000 cycles | 8,000 and 8,000 | sign-off bench, 70417db |
+| Bank utilization | 52% (band 50 to 58%) | 54.3% after the clock tree and hold buffers | first_full_pass |
+| Die outline | about 2:1, 484 x 246 um planned | 477.4 x 247.9 um (1.93:1), own check | first_full_pass |
+| Channels between partitions | at most 10 um | 8.3 um, own check | first_full_pass |
+| Instances, without fill and taps | bank about 26,000, top about 15,000 (estimates) | bank 17,506, top 52,359 (with 12,079 hold buffers) | first_full_pass |
+| SLVT share | at most 35% of cells at each level | bank 5.9%, top 1.4%, 4.7% over all levels (own check) | first_full_pass |
+| Layers | bank M1 to M6, top M1 to M7, M8 and M9 supply only | routed so; bank 0 router markers, top 2,239 after three passes of the router | first_full_pass |
+| Clock tree | skew and slew within sign-off's limits | bank: clocks 15 of 15 passed; insertion 206 ps (SS), 125 ps (FF); top flops 463 to 585 ps (SS), 276 to 347 ps (FF), banks' pins 218 to 273 ps (SS) (own check) | first_full_pass |
+| Static IR drop (workload) | bank 0.5%, top 1.9% | bank 0.80% (own check; sign-off, fed at all M6 pins, passed); top 4.2% VDD, 3.0% VSS (own check at the bumps, clock-tree database) | first_full_pass |
+| Static IR drop (concurrent BIST) | as above | bank 0.32%; top 3.0% VDD, 2.1% VSS | first_full_pass |
+| Idle power | at most 15% of full-load cell power | bank 4.9%; top with eight banks 8.7% (clock-tree database) | first_full_pass |
+| Line and branch coverage | 90% | bank 100% and 100%; top 100% and 99.5% | sign-off coverage, 70417db |
 | Mutants caught | 26 of 30, 14 of 20 in control | bank 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | signoff --only mutants, 43cc936 |
 
 ## Layout of the repository
@@ -47,7 +59,8 @@ the commit it ran on.
 | `murphi/` | Murphi models of the register crossing and the bank pipeline (`make model`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `mbist`) |
 | `flow/` | Yosys synthesis and the OpenROAD flow library, per-level settings |
-| `scripts/` | floorplan and scan target check, combiner trial synthesis |
+| `scripts/` | sign-off sequence, flat timing, physical metrics, power and IR checks (`power/`), floorplan check, run table, combiner trial |
+| `tests/scan/` | scan shift simulation of the final netlists |
 | `tests/xcheck/` | four-state Icarus check of the control outputs after reset |
 | `signoff/` | sign-off configurations, the specification's locked limits, pending misses |
 | `runs/` | run table, run records and pictures |
@@ -63,25 +76,62 @@ the Murphi models, and the ASAP7 platform of OpenROAD-flow-scripts in
 ## Building and testing
 
 The landing test is `bash .ci/run`. It runs `signoff run --only
-lock,design,bench,mutants` at both levels, the bank through synthesis,
-floorplan and placement with `scripts/check_floorplan.tcl` (and once on a
-database with a turned macro, where the check must fail), and `signoff run
---early` on the placed bank and on the top's synthesized netlist.
+lock,design,bench,coverage,mutants` at both levels, the bank through
+synthesis, floorplan and placement with `scripts/check_floorplan.tcl` (and
+once on a database with a turned macro, where the check must fail), and
+`signoff run --early` on the placed bank. The top's early check needs the
+routed bank's views, which take about an hour, so it is left to `make
+signoff`.
 
 | Command | Result |
 |---|---|
 | `make synth` | both netlists, `build/<level>/1_synth.v` |
-| `make place groute BLOCK=sue_bank` | bank placement and global route, with pictures |
-| `make bank top` | both levels through global route, with the bank's views |
+| `make place groute BLOCK=sue_bank` | bank placement and a global-route trial, with pictures |
+| `make bank` | bank to GDS, with its abstract and timing views of each corner |
+| `make top` | top to GDS, placed against the routed bank's views |
+| `make signoff` | both levels to GDS, then `scripts/signoff.sh` |
 | `make model` | both Murphi models (outside CI, a few minutes) |
-| `tclsh tests/xcheck/run_xcheck.tcl` | four-state check |
+| `tclsh tests/xcheck/run_xcheck.tcl` | four-state check after reset |
 
 Stages are redone when the content of their inputs changes, not their dates.
+The flow runs floorplan, placement (with scan stitching), clock tree,
+routing and a final stage that writes the database, DEF, netlist and SPEF;
+the GDS is streamed by KLayout.
+
+### The project's own checks
+
+`scripts/signoff.sh` runs `signoff run` on the bank and then on the top,
+and then the checks that the command does not make. Each fails on a missing
+file, a crash or an unread report.
+
+| Check | Command | Measures |
+|---|---|---|
+| scan shift | `tclsh tests/scan/run_scan.tcl sue_bank` (and `sue_engine`) | every chain of the final netlist shifts a pattern with its length and inversion, in Verilator with cell models written from Liberty |
+| four-state | `tclsh tests/xcheck/run_xcheck.tcl` | control outputs after reset in Icarus |
+| flat timing | `sta -no_init -no_splash -exit scripts/flat_timing.tcl` | the top with all eight banks flat, each copy with the bank's SPEF, setup and hold in every mode at the slow and fast corners |
+| physical | `openroad -no_init -no_splash -exit scripts/physical_metrics.tcl` | SLVT share, bank utilization, outlines, channels, clock insertion and skew at both levels |
+| power | `python3 scripts/power/power_checks.py idle ir` | idle against full-load power, the clock-group table, and static IR drop under the workload and the concurrent BIST run, with maps |
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. The main open work
-is the clock tree with the SRAM clock pins on the register tree, detailed
-routing, GDS and the hand-off views, the power grid's IR analysis under the
-peak and BIST loads, the idle-power measurement, and a whole sign-off run at
-both levels.
+Every miss stands in `signoff/pending` with its figure, and the run record
+`runs/first_full_pass.rst` gives the causes. The main ones are the following.
+
+- The drain outputs miss setup at the top (-71.6 ps): their last gate
+  sits in the spine and drives the wire across the lower bank with no
+  repeater. Rows in the die margin under the lower banks, for the drain's
+  output registers, are the planned fix; a gate less in the RTL would leave
+  the same wire.
+- The top's clock tree delays its flops by about 300 ps to match the banks'
+  own insertion, and 12,079 hold buffers mend the scan paths between free
+  and gated flops. Stitching each chain within one clock gate's branch would
+  remove most of them.
+- The top's detailed routing was stopped after three passes, with 2,239
+  markers left.
+- Static IR drop misses at both levels under the workload (bank 0.80%, top
+  4.2%, both measured by the project's own check at the bumps and pins).
+- The bank has one slew miss and three ports without a buffer.
+- Idle power is within its limit, but the clock-group table of the
+  specification assumes more gating than the RTL has.
+- `make signoff` has not been timed from a clean checkout; the stage and
+  check times of this pass are in the run record.
