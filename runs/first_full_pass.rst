@@ -132,6 +132,41 @@ The register clock meets at +1,990.8 ps. The top's flops are on the clock
 about 300 ps after the banks' clock pins, which the banks' own 206 ps of
 insertion and the tree's balancing call for.
 
+The top's whole sign-off run on its routed GDS gave the following, with the
+bank's run (OPEN) read as its macro's. The crossings and the top's bump
+sources were first judged in this run.
+
+.. code-block:: text
+
+   PASS  placement, size, grid, structure, design, macros, parasitics, corners,
+         bench 16 of 16, coverage, power, gatesim 24 of 24, exceptions,
+         constrained, sdc 30 of 30
+   FAIL  crossings    2 of 4   1794 crossings with no [[crossing]] entry
+   FAIL  electrical   0 of 19  slew/func/SS: 370 pins over; worst
+                               u_ingress.g_lane[0].write_value[14]/D 0.4914 ns
+   FAIL  slack       43 of 54  output_setup/func/SS: -0.073971 ns, column_present/QN
+                               to drn_data[200]; hold/func/SS: -0.001826 ns,
+                               ing_data[439] to u_ingress.g_lane[6].write_value[23]/D
+   FAIL  equiv        5 of 6   16 of 560 macro inputs differ: u_bank7/scan_in[0] ...
+   FAIL  rtl          5 of 6   the same 16 macro inputs
+   FAIL  lvs          6 of 7   96 shorts
+   FAIL  ir           0 of 2   drop/VDD: 5.5757 % (at most 1.9), at u_bank4
+   FAIL  routing      4 of 30  Lef58EolKeepOut/M2 534, Lef58SpacingEndOfLine/M2 111, ...
+   FAIL  clocks      19 of 24  port_skew/func/SS: 0.060273 ns (at most 0.0588);
+                               slew/func/TT: 104.75 ps (at most 60), 28 pins over
+   (drc, levels, mutants and record had not ended when this record was written)
+
+The crossings are the register port's request and acknowledge, the held
+request fields and read data, the BIST start pin and the two resets, all as
+the plan has them; the configuration had no entry for them. With the four
+entries now in the top's configuration, ``signoff run --only crossings``
+passed. The equivalence and RTL checks compare the banks' ``scan_in`` pins,
+which the RTL ties low and the scan stitching wires into the chains;
+``[[inserted]]`` names only ports, so these stand in the pending list. Every
+other failure is one of the layout misses above: the unfinished routing
+(routing, lvs), the bus wires through the channels (electrical, slack), the
+delay chains of the tree (clocks) and the M8 and M9 straps (ir).
+
 4 Figures of the own checks
 ---------------------------
 
@@ -145,6 +180,14 @@ and IR drops of 4.2% (VDD) and 3.0% (VSS) under the workload and 3.0% and
 gives 4.66 mW of idle power where 6.53 mW was measured: the crossbar slot
 counters, the BIST results and compare bits and the top's counters run free
 at idle.
+
+Flat timing of the final top with eight copies of the final bank, each
+with the bank's SPEF, failed in func and mbist at both corners (shift
+passed): setup by 72.9 ps at 38 drain endpoints at SS, and hold by 2.4 ps
+(SS) and 1.2 ps (FF) at one endpoint, close to sign-off's own figures for
+the top. The power check on both final databases gave idle at
+8.69% of full-load cell power for the top with eight banks (6.58 mW against
+75.7 mW), and the drops of the first paragraph within 0.03 points.
 
 On the final top netlist with eight copies of the final bank netlist, the
 scan shift simulation passed all 17 chains (27,461 flops, 1,711 or 1,712 on
@@ -160,8 +203,8 @@ pins 218 to 273 ps and 135 to 165 ps.
 ----------
 
 No ECO closed the bank's misses and no second pass was made at either
-level. The top's whole sign-off run, flat timing and power checks on the routed
-top were started on its GDS, and their results are not in this record. ``make signoff`` has not been
+level. The top's sign-off run was made once, before its crossings had entries, and
+was not repeated with them. ``make signoff`` has not been
 timed from a clean checkout; the stages of this pass took 62 minutes for the
 bank (55 of them in detailed routing) and 2 hours 26 minutes for the top
 (2 hours 10 minutes in the route stage), and the bank's whole sign-off run 31

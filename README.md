@@ -17,8 +17,9 @@ The design is **not signed off**. Both levels have been taken from RTL to
 GDS once and through a whole sign-off run (`runs/first_full_pass.rst`). The
 bank signs off OPEN, with one electrical check in the pending list. The top
 misses setup at its drain outputs and hold by a few ps, and its detailed
-routing was stopped with 2,239 markers; its whole sign-off run was started
-on the routed GDS, and its result is not in this record.
+routing was stopped with 2,239 markers. Its whole sign-off run on the routed
+GDS failed in crossings (since given entries), electrical, slack, clocks,
+routing, lvs, ir, equiv and rtl; each miss stands in `signoff/pending`.
 
 The RTL is frozen at commit cfaeefd. A later change to `rtl/` needs a reason
 from a report, a review finding or a failing test, given in its commit.
@@ -32,7 +33,7 @@ the commit it ran on.
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, WNS >= 0 | bank +66.5 ps (sign-off, all modes); top -71.6 ps, TNS -628 ps, at the drain outputs (flow's final report) | first_full_pass, 3f97c8c (bank), 70417db (top) |
 | Hold at FF and SS, 8 ps uncertainty | >= 0 | bank +10.8 ps; top -5.3 ps at FF and -2.9 ps at SS, TNS -7.4 ps | first_full_pass |
-| Flat timing, top with eight banks | setup and hold >= 0 in every mode and corner | not read in this record | first_full_pass |
+| Flat timing, top with eight banks | setup and hold >= 0 in every mode and corner | setup -72.9 ps (drain, SS), hold -2.4 ps (SS) and -1.2 ps (FF) at one endpoint; shift met | first_full_pass |
 | Register clock | 4,000 ps, asynchronous | +1,990.8 ps at SS | first_full_pass |
 | Throughput, sustained workload | 8,000 pairs and 8,000 updates per 1,000 cycles | 8,000 and 8,000 | sign-off bench, 70417db |
 | Bank utilization | 52% (band 50 to 58%) | 54.3% after the clock tree and hold buffers | first_full_pass |
@@ -42,9 +43,9 @@ the commit it ran on.
 | SLVT share | at most 35% of cells at each level | bank 5.9%, top 1.4%, 4.7% over all levels (own check) | first_full_pass |
 | Layers | bank M1 to M6, top M1 to M7, M8 and M9 supply only | routed so; bank 0 router markers, top 2,239 after three passes of the router | first_full_pass |
 | Clock tree | skew and slew within sign-off's limits | bank: clocks 15 of 15 passed; insertion 206 ps (SS), 125 ps (FF); top flops 463 to 585 ps (SS), 276 to 347 ps (FF), banks' pins 218 to 273 ps (SS) (own check) | first_full_pass |
-| Static IR drop (workload) | bank 0.5%, top 1.9% | bank 0.80% (own check; sign-off, fed at all M6 pins, passed); top 4.2% VDD, 3.0% VSS (own check at the bumps, clock-tree database) | first_full_pass |
+| Static IR drop (workload) | bank 0.5%, top 1.9% | bank 0.80% (own check; sign-off, fed at all M6 pins, passed); top 4.2% VDD, 3.0% VSS (own check), 5.58% VDD and 4.21% VSS (sign-off), both at the bumps | first_full_pass |
 | Static IR drop (concurrent BIST) | as above | bank 0.32%; top 3.0% VDD, 2.1% VSS | first_full_pass |
-| Idle power | at most 15% of full-load cell power | bank 4.9%; top with eight banks 8.7% (clock-tree database) | first_full_pass |
+| Idle power | at most 15% of full-load cell power | bank 4.9%; top with eight banks 8.69% | first_full_pass |
 | Line and branch coverage | 90% | bank 100% and 100%; top 100% and 99.5% | sign-off coverage, 70417db |
 | Mutants caught | 26 of 30, 14 of 20 in control | bank 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | signoff --only mutants, 43cc936 |
 
@@ -128,9 +129,11 @@ Every miss stands in `signoff/pending` with its figure, and the run record
   remove most of them.
 - The top's detailed routing was stopped after three passes, with 2,239
   markers left.
-- Static IR drop misses at both levels under the workload (bank 0.80%, top
-  4.2%, both measured by the project's own check at the bumps and pins).
+- Static IR drop misses at both levels under the workload (bank 0.80% by
+  the project's own check, top 5.58% by sign-off at the bumps).
 - The bank has one slew miss and three ports without a buffer.
+- The top's equivalence and RTL checks compare the banks' `scan_in` pins,
+  which the RTL ties low and the flow wires into the scan chains.
 - Idle power is within its limit, but the clock-group table of the
   specification assumes more gating than the RTL has.
 - `make signoff` has not been timed from a clean checkout; the stage and
