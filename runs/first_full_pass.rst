@@ -154,7 +154,12 @@ sources were first judged in this run.
    FAIL  routing      4 of 30  Lef58EolKeepOut/M2 534, Lef58SpacingEndOfLine/M2 111, ...
    FAIL  clocks      19 of 24  port_skew/func/SS: 0.060273 ns (at most 0.0588);
                                slew/func/TT: 104.75 ps (at most 60), 28 pins over
-   (drc, levels, mutants and record had not ended when this record was written)
+   FAIL  drc          3 of 14  M4.S.2 56, M4.S.1 40, M4.AUX.3 30, V4.S.1-2-3 17, ...
+                               on 240 of the die's 1200 windows
+   OPEN  levels       0 of 1   the bank's run is OPEN
+   PASS  mutants, goals 2 of 2
+   SIGNOFF FAIL sue_engine: 18 passed; failed: equiv, rtl, crossings, routing,
+         ir, drc, lvs, slack, clocks, electrical; open: levels
 
 The crossings are the register port's request and acknowledge, the held
 request fields and read data, the BIST start pin and the two resets, all as
@@ -204,7 +209,7 @@ pins 218 to 273 ps and 135 to 165 ps.
 
 No ECO closed the bank's misses and no second pass was made at either
 level. The top's sign-off run was made once, before its crossings had entries, and
-was not repeated with them. ``make signoff`` has not been
+was not repeated with them; it took 86 minutes, 60 of them in drc. ``make signoff`` has not been
 timed from a clean checkout; the stages of this pass took 62 minutes for the
 bank (55 of them in detailed routing) and 2 hours 26 minutes for the top
 (2 hours 10 minutes in the route stage), and the bank's whole sign-off run 31

@@ -18,3 +18,23 @@ sue_bank,setup_slack_ns,0.066529
 sue_bank,synth_cells,15888
 sue_bank,timed_endpoints,14091
 sue_bank,wire_length_um,125045
+sue_engine,bench_cycles,4703
+sue_engine,bench_idle_end_ns,2461.07
+sue_engine,bench_idle_start_ns,109.074
+sue_engine,bench_pairs_per_kcycle,8000
+sue_engine,bench_updates_per_kcycle,8000
+sue_engine,bench_workload_end_ns,2488.12
+sue_engine,bench_workload_start_ns,724.122
+sue_engine,cell_area_um2,7790.94
+sue_engine,core_area_um2,109265
+sue_engine,die_area_um2,118318
+sue_engine,excepted_endpoints,1478
+sue_engine,exceptions,14
+sue_engine,hold_slack_ns,-0.004612
+sue_engine,max_delays_ns,1.176
+sue_engine,period_ns,1.176
+sue_engine,power_mw,192.136
+sue_engine,setup_slack_ns,-0.073971
+sue_engine,synth_cells,35676
+sue_engine,timed_endpoints,67090
+sue_engine,wire_length_um,577056

@@ -18,8 +18,9 @@ GDS once and through a whole sign-off run (`runs/first_full_pass.rst`). The
 bank signs off OPEN, with one electrical check in the pending list. The top
 misses setup at its drain outputs and hold by a few ps, and its detailed
 routing was stopped with 2,239 markers. Its whole sign-off run on the routed
-GDS failed in crossings (since given entries), electrical, slack, clocks,
-routing, lvs, ir, equiv and rtl; each miss stands in `signoff/pending`.
+GDS (SIGNOFF FAIL, 18 checks passed) failed in crossings (since given
+entries), electrical, slack, clocks, routing, drc, lvs, ir, equiv and rtl;
+each miss stands in `signoff/pending`.
 
 The RTL is frozen at commit cfaeefd. A later change to `rtl/` needs a reason
 from a report, a review finding or a failing test, given in its commit.
