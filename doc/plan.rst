@@ -518,7 +518,25 @@ M6. The macros' M4 supply pins are strapped from M5. The top adds M7 straps,
 and M8 and M9 for supply only. VDD and VSS bumps alternate on a 50 um pitch on
 M9 and are the only sources. The M7 straps over the banks are spaced so that
 the vertical ingress and drain buses keep their tracks, and are densest over
-the macro columns, which carry the highest power density.
+the macro columns, which carry the highest power density. One pair stands on
+each bank's centre line, where the drop analysis draws a hardened block's
+current from its supply pins.
+
+The straps are given in the following table.
+
+=====  =================  ========  ==========  ======================================
+Layer  Direction          Width um  Pitch um    Use
+=====  =================  ========  ==========  ======================================
+M7     vertical           0.544     10.8        spine and channels, one pair a pitch
+M7     vertical           0.544     2.7         over each bank's macro columns, 7 pairs
+M7     vertical           0.544     17.2        over each bank's middle, 5 pairs
+M8     horizontal         2.0       6.0         whole die, one pair a pitch
+M9     vertical           2.0       6.0         whole die, one pair a pitch, under bumps
+=====  =================  ========  ==========  ======================================
+
+M8 and M9 straps are at the layers' maximum width of 2.0 um, with the 1.0 um
+spacing that wide metal needs. A bump's 16 um pad lands on two or three M9
+straps of its net and feeds each along the whole overlap.
 
 The IR limit is 3% on each rail at 1.25 times peak power, which is 2.4% at
 peak. It is shared as 0.5% inside a bank and 1.9% in the top grid, because the
@@ -564,8 +582,12 @@ stitched by location by the project's own scripts, because ``scan_replace``
 fails on this kit. The chains are the following.
 
 * Each bank has two chains, on its ``scan_in[1:0]`` and ``scan_out[1:0]``.
-* Top chain k, for k below 16, passes a segment of top flops and then chain
-  k mod 2 of bank k / 2.
+* Top chain k, for k below 16, passes chain k mod 2 of bank k / 2 and then a
+  segment of top flops, so that the banks' ``scan_in`` pins keep their RTL
+  connection to the ports.
+* Within a chain, the flops of one clock net are stitched together, nearest
+  first, so that a chain crosses between gated and free clock branches only
+  a few times.
 * Chain 16 holds the ``reg_clk`` domain.
 * No chain ends on a synchronizer's first stage.
 

@@ -334,3 +334,27 @@ proc place_pin_row {names edge layer_name start pitch} {
   place_pins_at $names $edge $layer_name $positions
   return $position
 }
+
+# The global router blocks every routing layer over an instance of a CLASS
+# BLOCK master, the layers above the master's obstructions too: over the
+# banks it found no M7 track, and the top's buses went round them through
+# the channels. The masters named in groute_over_masters are CORE while
+# the router builds its grid, and BLOCK again before anything else runs.
+proc global_route_over_blocks {command} {
+  set retyped {}
+  if {[info exists ::groute_over_masters]} {
+    foreach name $::groute_over_masters {
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq "NULL" || ![$master isBlock]} {
+        error "groute_over_masters names $name, which is no block master"
+      }
+      $master setType CORE
+      lappend retyped $master
+    }
+  }
+  catch {uplevel 1 $command} result options
+  foreach master $retyped {
+    $master setType BLOCK
+  }
+  return -options $options $result
+}

@@ -267,6 +267,39 @@ proc scan_walk {start flops} {
     return $order
 }
 
+# Flops that share a clock net are walked together, and the walk moves on
+# to the nearest group only when one is finished. After the tree, gated and
+# free branches arrive tens of ps apart, and every step of a chain from one
+# branch to another needs hold buffers in shift.
+proc scan_walk_by_clock {start flops} {
+    set groups [dict create]
+    foreach inst $flops {
+        set net [[$inst findITerm CLK] getNet]
+        set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+        dict lappend groups $key $inst
+    }
+    set here $start
+    set order {}
+    while {[dict size $groups]} {
+        set best ""
+        set best_distance Inf
+        dict for {key members} $groups {
+            foreach inst $members {
+                set distance [scan_distance $here [scan_center $inst]]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best $key
+                }
+            }
+        }
+        set walked [scan_walk $here [dict get $groups $best]]
+        dict unset groups $best
+        lappend order {*}$walked
+        set here [scan_center [lindex $walked end]]
+    }
+    return $order
+}
+
 # Gives each flop to one of the anchors, nearest pairs first, with each
 # anchor taking no more than its capacity.
 proc scan_assign {flops anchors capacities} {
@@ -395,7 +428,7 @@ proc scan_stitch_bank {block flops} {
 
     set lines {}
     for {set chain 0} {$chain < 2} {incr chain} {
-        set order [scan_walk [lindex $entries $chain] [lindex $halves $chain]]
+        set order [scan_walk_by_clock [lindex $entries $chain] [lindex $halves $chain]]
         scan_first_input $block $order [scan_port_net $block "scan_in\[$chain\]"]
         scan_link $block $order
         scan_drive_port $block "scan_out\[$chain\]" [scan_output_net $block [lindex $order end]]
@@ -404,8 +437,10 @@ proc scan_stitch_bank {block flops} {
     return $lines
 }
 
-# Chains 0 to 15: a top segment that ends at bank k/2's scan_in[k mod 2],
-# then that bank's chain out to scan_out[k]. Chain 16: the reg_clk domain.
+# Chains 0 to 15: port scan_in[k] into bank k/2's scan_in[k mod 2], as in
+# the RTL, then from that bank's scan_out a top segment out to scan_out[k].
+# The banks' scan inputs so keep their RTL connection. Chain 16: the
+# reg_clk domain.
 proc scan_stitch_engine {block flops bank_report} {
     if {![file exists $bank_report]} {
         error "scan: $bank_report is missing; the bank's chains are needed to list and balance the top's"
@@ -440,7 +475,7 @@ proc scan_stitch_engine {block flops bank_report} {
         if {$bank eq "NULL"} {
             error "scan: no instance u_bank[expr {$chain / 2}]"
         }
-        lappend anchors [scan_center [$bank findITerm "scan_in\[[expr {$chain % 2}]\]"]]
+        lappend anchors [scan_center [$bank findITerm "scan_out\[[expr {$chain % 2}]\]"]]
         lappend offsets [llength [lindex $bank_chains [expr {$chain % 2}]]]
     }
     set groups [scan_assign $core $anchors [scan_shares [llength $core] 16 $offsets]]
@@ -448,29 +483,28 @@ proc scan_stitch_engine {block flops bank_report} {
     set lines {}
     for {set chain 0} {$chain < 16} {incr chain} {
         set bank_name "u_bank[expr {$chain / 2}]"
-        set bank_pin [[$block findInst $bank_name] findITerm "scan_in\[[expr {$chain % 2}]\]"]
-        set entry_net [scan_port_net $block "scan_in\[$chain\]"]
-        set names {}
-        set segment [lindex $groups $chain]
-        if {[llength $segment]} {
-            # walked back from the bank's pin, so the segment ends beside it
-            set order [lreverse [scan_walk [lindex $anchors $chain] $segment]]
-            scan_first_input $block $order $entry_net
-            scan_link $block $order
-            $bank_pin disconnect
-            $bank_pin connect [scan_output_net $block [lindex $order end]]
-            set names [lmap inst $order {scan_plain_name $inst}]
-        } elseif {[$bank_pin getNet] ne $entry_net} {
-            $bank_pin disconnect
-            $bank_pin connect $entry_net
+        set bank [$block findInst $bank_name]
+        set bank_in [$bank findITerm "scan_in\[[expr {$chain % 2}]\]"]
+        if {[$bank_in getNet] ne [scan_port_net $block "scan_in\[$chain\]"]} {
+            error "scan: $bank_name/scan_in\[[expr {$chain % 2}]\] is not on port scan_in\[$chain\] as the RTL has it"
         }
-        set out_net [[[$block findInst $bank_name] findITerm "scan_out\[[expr {$chain % 2}]\]"] getNet]
-        if {$out_net eq "NULL"} {
+        set bank_out [[$bank findITerm "scan_out\[[expr {$chain % 2}]\]"] getNet]
+        if {$bank_out eq "NULL"} {
             error "scan: $bank_name/scan_out\[[expr {$chain % 2}]\] drives nothing"
         }
-        scan_drive_port $block "scan_out\[$chain\]" $out_net
+        set names {}
         foreach name [lindex $bank_chains [expr {$chain % 2}]] {
             lappend names $bank_name/$name
+        }
+        set segment [lindex $groups $chain]
+        if {[llength $segment]} {
+            set order [scan_walk_by_clock [lindex $anchors $chain] $segment]
+            scan_first_input $block $order $bank_out
+            scan_link $block $order
+            scan_drive_port $block "scan_out\[$chain\]" [scan_output_net $block [lindex $order end]]
+            lappend names {*}[lmap inst $order {scan_plain_name $inst}]
+        } else {
+            scan_drive_port $block "scan_out\[$chain\]" $bank_out
         }
         lappend lines [join [list chain$chain [llength $names] {*}$names]]
     }
@@ -478,7 +512,7 @@ proc scan_stitch_engine {block flops bank_report} {
     if {![llength $register]} {
         error "scan: no reg_clk flops for chain 16"
     }
-    set order [scan_walk [scan_port_point $block {scan_in[16]}] $register]
+    set order [scan_walk_by_clock [scan_port_point $block {scan_in[16]}] $register]
     scan_first_input $block $order [scan_port_net $block {scan_in[16]}]
     scan_link $block $order
     scan_drive_port $block {scan_out[16]} [scan_output_net $block [lindex $order end]]

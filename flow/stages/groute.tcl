@@ -16,7 +16,7 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $grout
 # Congestion is reported rather than fatal, so the map can be read.
 # Returns the total overflow from the router's summary.
 proc route_with_report {report} {
-  tee -variable log {global_route -congestion_report_file $report -allow_congestion -verbose}
+  global_route_over_blocks {tee -variable log {global_route -congestion_report_file $report -allow_congestion -verbose}}
   if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
     error "global route printed no congestion summary"
   }

@@ -30,6 +30,9 @@ global_placement -timing_driven {*}$placement_modes -density $place_density \
 # Chains are stitched by location once the flops have one.
 scan_stitch_chains $block_name [file join $build_dir scan_chains.txt]
 
+# Port buffers
+buffer_ports -inputs -outputs
+
 # ------------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------------

@@ -15,7 +15,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_adjustment
 
 proc route_overflow {} {
-  tee -variable log {global_route -allow_congestion -verbose}
+  global_route_over_blocks {tee -variable log {global_route -allow_congestion -verbose}}
   if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
     error "global route printed no congestion summary"
   }
@@ -33,7 +33,7 @@ write_metric hold_wns_ps_unrepaired  [format %.1f [sta::worst_slack -min]]
 
 # Repaired cells are legalized and the whole design routed again, since
 # the incremental route stopped on the top with a corrupt edge usage.
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -65,6 +65,9 @@ set min_routing_layer       M2
 set max_routing_layer       M6
 set min_clock_routing_layer M4
 set groute_adjustment       0.25
+# Repair before detailed routing keeps slew 20% under the limit, since one
+# net of the first pass read 10% over it once extracted.
+set repair_slew_margin      20
 set droute_iterations       64
 # Fill goes in every threshold flavour, since a filler must match the
 # implant of the cells beside it.

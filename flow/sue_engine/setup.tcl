@@ -57,8 +57,10 @@ set scan_chain_count  17
 
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer      BUFx12_ASAP7_75t_L
-set cts_cluster_size     16
-set cts_cluster_diameter 30
+# Leaves of 16 sinks over 30 um reached 117 ps of slew at the slow corner
+# in the spine, against the 60 ps that sign-off allows at the typical one.
+set cts_cluster_size     12
+set cts_cluster_diameter 20
 set setup_margin         10
 set hold_margin          15
 # The top's flops wait about 300 ps behind the banks' pins to match the
@@ -74,11 +76,12 @@ set min_routing_layer       M2
 set max_routing_layer       M7
 set min_clock_routing_layer M4
 set groute_adjustment       0.25
+set groute_over_masters     {sue_bank}
+set repair_slew_margin      20
 set spine_picture           1
-# The detailed router stops after its third pass (the value is the index
-# of the last pass): one pass over the top takes about 40 minutes on 14
-# threads, and the layout goes to sign-off with the markers that remain.
-set droute_iterations       2
+# The router stops after its eighth pass (the value is the index of the
+# last pass), and the layout goes to sign-off with the markers that remain.
+set droute_iterations       7
 # Fill goes in every threshold flavour, since a filler must match the
 # implant of the cells beside it.
 set fill_cells {}
