@@ -16,13 +16,14 @@ include flow/flow.mk
 # Stages of one block
 # ------------------------------------------------------------------
 
-.PHONY: floorplan place groute cts route final gds views check_floorplan
+.PHONY: floorplan place groute cts route eco final gds views check_floorplan
 
 floorplan: $(BUILD_DIR)/$(BLOCK)/$(FLOORPLAN_DB)
 place:     $(BUILD_DIR)/$(BLOCK)/$(PLACE_DB)
 groute:    $(BUILD_DIR)/$(BLOCK)/$(GROUTE_DB)
 cts:       $(BUILD_DIR)/$(BLOCK)/$(CTS_DB)
 route:     $(BUILD_DIR)/$(BLOCK)/$(ROUTE_DB)
+eco:       $(BUILD_DIR)/$(BLOCK)/$(ECO_DB)
 final:     $(BUILD_DIR)/$(BLOCK)/$(FINAL_DB)
 gds:       $(BUILD_DIR)/$(BLOCK)/6_final.gds
 views:     $(BANK_VIEWS)

@@ -22,6 +22,7 @@ PLACE_DB      = 3_place.odb
 GROUTE_DB     = 3_groute.odb
 CTS_DB        = 4_cts.odb
 ROUTE_DB      = 5_route.odb
+ECO_DB        = 5_eco.odb
 FINAL_DB      = 6_final.odb
 
 BANK_VIEWS = $(BUILD_DIR)/sue_bank/views/sue_bank.lef \
@@ -99,8 +100,15 @@ $(BUILD_DIR)/$(1)/stamps/route: $(BUILD_DIR)/$(1)/$(CTS_DB) FORCE
 $(BUILD_DIR)/$(1)/$(ROUTE_DB): $(BUILD_DIR)/$(1)/stamps/route
 	$$(call run_stage,$(1),route,route.tcl)
 
-$(BUILD_DIR)/$(1)/stamps/final: $(BUILD_DIR)/$(1)/$(ROUTE_DB) FORCE
-	$$(call write_stamp,$(BUILD_DIR)/$(1)/stamps/route $(call stamp_inputs,$(1),final.tcl))
+$(BUILD_DIR)/$(1)/stamps/eco: $(BUILD_DIR)/$(1)/$(ROUTE_DB) FORCE
+	$$(call write_stamp,$(BUILD_DIR)/$(1)/stamps/route flow/stages/extract.tcl $(call stamp_inputs,$(1),eco.tcl))
+
+$(BUILD_DIR)/$(1)/$(ECO_DB): $(BUILD_DIR)/$(1)/stamps/eco
+	$$(call run_stage,$(1),extract,extract.tcl)
+	$$(call run_stage,$(1),eco,eco.tcl)
+
+$(BUILD_DIR)/$(1)/stamps/final: $(BUILD_DIR)/$(1)/$(ECO_DB) FORCE
+	$$(call write_stamp,$(BUILD_DIR)/$(1)/stamps/eco $(call stamp_inputs,$(1),final.tcl))
 
 $(BUILD_DIR)/$(1)/$(FINAL_DB) $(BUILD_DIR)/$(1)/6_final.def $(BUILD_DIR)/$(1)/6_final.v $(BUILD_DIR)/$(1)/6_final.spef &: $(BUILD_DIR)/$(1)/stamps/final
 	$$(call run_stage,$(1),final,final.tcl)

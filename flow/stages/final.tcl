@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] .. lib common.tcl]
 source [file join flow $block_name setup.tcl]
 reset_metrics
-open_stage_corners 5_route.odb
+open_stage_corners 5_eco.odb
 constrain_built_tree
 
 # The database and DEF are written ahead of extraction, which drops the

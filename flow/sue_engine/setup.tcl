@@ -61,8 +61,15 @@ set cts_root_buffer      BUFx12_ASAP7_75t_L
 # in the spine, against the 60 ps that sign-off allows at the typical one.
 set cts_cluster_size     12
 set cts_cluster_diameter 20
-set setup_margin         10
+# Setup read 35 ps worse after the second global route than at the repair
+# before it, at the ingress clock gates' enables.
+set setup_margin         30
 set hold_margin          15
+# The ECO after routing repairs misses on extracted parasitics. Each
+# round costs a pass of the detailed router over the whole top, so it
+# starts only on a real miss.
+set eco_setup_margin     0
+set eco_hold_margin      0
 # The top's flops wait about 300 ps behind the banks' pins to match the
 # banks' own trees, and adjacent scan flops on gated and free branches
 # then need many small hold buffers.
