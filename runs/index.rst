@@ -23,6 +23,9 @@ Run  Level  Commit   Stage reached  WNS ps  TNS ps   Hold    Overflow  DRC    Ar
 5    top    ee1a432  global route   -37.9   -252.9   -       0         -      6,601           top_groute.rst
 6    bank   3f97c8c  GDS, sign-off  +66.5   0        +10.8   0         0      2,430           first_full_pass.rst
 7    top    70417db  GDS            -71.6   -628.2   -5.3    0         2,239  7,846           first_full_pass.rst
+8    bank   4a94351  GDS, sign-off  +58.6   0        +11.8   0         0      2,406           second_pass.rst
+9    top    af0be03  global route   +20.6   0        +5.1    0         18,911 7,346           second_pass.rst
+10   bank   895b90e  GDS, sign-off  +90.7   0        +7.7    0         0      2,409           second_pass.rst
 ===  =====  =======  =============  ======  =======  ======  ========  =====  ==============  ===================
 
 Run 1 gives the bank at 8, 16 and 24 combiner entries. Runs 2 and 3 read WNS
@@ -34,3 +37,10 @@ Runs 6 and 7 are the first full pass: both levels from placement to GDS on
 the RTL of commit cfaeefd, each followed by a whole sign-off run. The stage
 metrics of both levels are in ``stage_table.rst``, written by
 ``scripts/run_table.py`` from the flow's reports.
+
+Runs 8 to 10 are the second pass on the same RTL. Run 8 buffers the bank's
+ports and keeps a slew margin, and signs off. Run 9 routes the top's buses
+over the banks on M7 with a new supply grid; its detailed router was stopped
+in its second pass, and its DRC figure is the marker count after the first.
+Run 10 moves the bank's M5 straps by one track so that none is cut short
+beside the queue macro, and signs off again.

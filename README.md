@@ -13,14 +13,16 @@ each (40 in all).
 
 ![Bank after detailed routing: four table macros at the sides, the queue macro at the pin edge](runs/pictures/sue_bank_routed.png)
 
-The design is **not signed off**. Both levels have been taken from RTL to
-GDS once and through a whole sign-off run (`runs/first_full_pass.rst`). The
-bank signs off OPEN, with one electrical check in the pending list. The top
-misses setup at its drain outputs and hold by a few ps, and its detailed
-routing was stopped with 2,239 markers. Its whole sign-off run on the routed
-GDS (SIGNOFF FAIL, 18 checks passed) failed in crossings (since given
-entries), electrical, slack, clocks, routing, drc, lvs, ir, equiv and rtl;
-each miss stands in `signoff/pending`.
+The design is **not signed off**. The bank signs off: its whole sign-off run
+on its routed GDS gives SIGNOFF PASS (`runs/second_pass.rst`). The top does
+not. Its last routed database is that of the first pass
+(`runs/first_full_pass.rst`), whose whole sign-off run failed in
+electrical, slack, clocks, routing, drc, lvs, ir, equiv and rtl. The second
+pass routes the top's buses over the banks on M7, stitches the banks' scan
+chains first and rebuilds the supply grid, and reads +20.6 ps of setup at
+global route, but its detailed routing was stopped in its second pass, so
+no top of the second pass has been signed off. Each miss stands in
+`signoff/pending`.
 
 The RTL is frozen at commit cfaeefd. A later change to `rtl/` needs a reason
 from a report, a review finding or a failing test, given in its commit.
@@ -32,20 +34,20 @@ the commit it ran on.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, WNS >= 0 | bank +66.5 ps (sign-off, all modes); top -71.6 ps, TNS -628 ps, at the drain outputs (flow's final report) | first_full_pass, 3f97c8c (bank), 70417db (top) |
-| Hold at FF and SS, 8 ps uncertainty | >= 0 | bank +10.8 ps; top -5.3 ps at FF and -2.9 ps at SS, TNS -7.4 ps | first_full_pass |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, WNS >= 0 | bank +90.7 ps (sign-off, all modes); top -71.6 ps, TNS -628 ps, at the drain outputs (first pass, flow's final report), +20.6 ps at global route (second pass) | second_pass, 895b90e (bank), af0be03 (top, global route); first_full_pass, 70417db (top, routed) |
+| Hold at FF and SS, 8 ps uncertainty | >= 0 | bank +7.7 ps (sign-off); top -5.3 ps at FF and -2.9 ps at SS, TNS -7.4 ps (first pass), +5.1 ps at FF at global route (second pass) | second_pass; first_full_pass |
 | Flat timing, top with eight banks | setup and hold >= 0 in every mode and corner | setup -72.9 ps (drain, SS), hold -2.4 ps (SS) and -1.2 ps (FF) at one endpoint; shift met | first_full_pass |
 | Register clock | 4,000 ps, asynchronous | +1,990.8 ps at SS | first_full_pass |
 | Throughput, sustained workload | 8,000 pairs and 8,000 updates per 1,000 cycles | 8,000 and 8,000 | sign-off bench, 70417db |
-| Bank utilization | 52% (band 50 to 58%) | 54.3% after the clock tree and hold buffers | first_full_pass |
+| Bank utilization | 52% (band 50 to 58%) | 54.1% after the clock tree and hold buffers (sign-off) | second_pass |
 | Die outline | about 2:1, 484 x 246 um planned | 477.4 x 247.9 um (1.93:1), own check | first_full_pass |
 | Channels between partitions | at most 10 um | 8.3 um, own check | first_full_pass |
-| Instances, without fill and taps | bank about 26,000, top about 15,000 (estimates) | bank 17,506, top 52,359 (with 12,079 hold buffers) | first_full_pass |
+| Instances, without fill and taps | bank about 26,000, top about 15,000 (estimates) | bank 17,215 (sign-off); top 52,359 with 12,079 hold buffers (first pass), 46,475 with 3,896 after the clock tree (second pass) | second_pass; first_full_pass |
 | SLVT share | at most 35% of cells at each level | bank 5.9%, top 1.4%, 4.7% over all levels (own check) | first_full_pass |
-| Layers | bank M1 to M6, top M1 to M7, M8 and M9 supply only | routed so; bank 0 router markers, top 2,239 after three passes of the router | first_full_pass |
-| Clock tree | skew and slew within sign-off's limits | bank: clocks 15 of 15 passed; insertion 206 ps (SS), 125 ps (FF); top flops 463 to 585 ps (SS), 276 to 347 ps (FF), banks' pins 218 to 273 ps (SS) (own check) | first_full_pass |
-| Static IR drop (workload) | bank 0.5%, top 1.9% | bank 0.80% (own check; sign-off, fed at all M6 pins, passed); top 4.2% VDD, 3.0% VSS (own check), 5.58% VDD and 4.21% VSS (sign-off), both at the bumps | first_full_pass |
-| Static IR drop (concurrent BIST) | as above | bank 0.32%; top 3.0% VDD, 2.1% VSS | first_full_pass |
+| Layers | bank M1 to M6, top M1 to M7, M8 and M9 supply only | routed so; bank 0 router markers; top 2,239 after three passes of the router (first pass), 18,911 after one pass and stopped (second pass) | second_pass; first_full_pass |
+| Clock tree | skew and slew within sign-off's limits | bank: clocks 15 of 15 passed, latency 207 ps, skew 32.8 ps, port skew 11.9 ps, clock slew 40.4 ps (sign-off); top flops 463 to 585 ps (SS), 276 to 347 ps (FF), banks' pins 218 to 273 ps (SS) (own check, first pass) | second_pass; first_full_pass |
+| Static IR drop (workload) | bank 0.5%, top 1.9% | bank 0.39% VDD, 0.31% VSS (own check), 0.28% (sign-off, fed at all M6 pins); top 4.2% VDD, 3.0% VSS (own check), 5.58% VDD and 4.21% VSS (sign-off) at the bumps on the first pass's grid, 1.39% VDD in a trial on the second pass's grid (estimate) | second_pass; first_full_pass |
+| Static IR drop (concurrent BIST) | as above | bank 0.27% VDD, 0.31% VSS; top 3.0% VDD, 2.1% VSS (first pass's grid) | second_pass; first_full_pass |
 | Idle power | at most 15% of full-load cell power | bank 4.9%; top with eight banks 8.69% | first_full_pass |
 | Line and branch coverage | 90% | bank 100% and 100%; top 100% and 99.5% | sign-off coverage, 70417db |
 | Mutants caught | 26 of 30, 14 of 20 in control | bank 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | signoff --only mutants, 43cc936 |
@@ -96,9 +98,10 @@ signoff`.
 | `tclsh tests/xcheck/run_xcheck.tcl` | four-state check after reset |
 
 Stages are redone when the content of their inputs changes, not their dates.
-The flow runs floorplan, placement (with scan stitching), clock tree,
-routing and a final stage that writes the database, DEF, netlist and SPEF;
-the GDS is streamed by KLayout.
+The flow runs floorplan, placement (with scan stitching and port buffers),
+clock tree, routing, an ECO stage that repairs timing misses on extracted
+parasitics, and a final stage that writes the database, DEF, netlist and
+SPEF; the GDS is streamed by KLayout.
 
 ### The project's own checks
 
@@ -116,26 +119,24 @@ file, a crash or an unread report.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure, and the run record
-`runs/first_full_pass.rst` gives the causes. The main ones are the following.
+Every miss stands in `signoff/pending` with its figure, and the run records
+`runs/first_full_pass.rst` and `runs/second_pass.rst` give the causes. The
+main ones are the following.
 
-- The drain outputs miss setup at the top (-71.6 ps): their last gate
-  sits in the spine and drives the wire across the lower bank with no
-  repeater. Rows in the die margin under the lower banks, for the drain's
-  output registers, are the planned fix; a gate less in the RTL would leave
-  the same wire.
-- The top's clock tree delays its flops by about 300 ps to match the banks'
-  own insertion, and 12,079 hold buffers mend the scan paths between free
-  and gated flops. Stitching each chain within one clock gate's branch would
-  remove most of them.
-- The top's detailed routing was stopped after three passes, with 2,239
-  markers left.
-- Static IR drop misses at both levels under the workload (bank 0.80% by
-  the project's own check, top 5.58% by sign-off at the bumps).
-- The bank has one slew miss and three ports without a buffer.
-- The top's equivalence and RTL checks compare the banks' `scan_in` pins,
-  which the RTL ties low and the flow wires into the scan chains.
+- The top's detailed routing does not finish. Its router takes about 45
+  minutes a pass over the spine on 14 threads and leaves some 19,000
+  markers after its first pass, although global route finds the spine
+  lightly used. The second pass was stopped in the router's second pass,
+  so the top of the first pass (2,239 markers after three passes) is still
+  the last routed top.
+- The second pass's fixes at the top are judged only up to global route:
+  buses over the banks on M7 (setup +20.6 ps, from -64.1 ps), the supply
+  grid (1.39% in a trial, from 5.58%), bank chains first in each scan chain
+  (for the equivalence and RTL checks) and smaller clock leaves (for clock
+  slew). None has been through a sign-off run on a routed top.
+- The ECO stage's repair path has been tried once, on the bank, and was not
+  seen to end clean; a round costs about one pass of the detailed router.
 - Idle power is within its limit, but the clock-group table of the
   specification assumes more gating than the RTL has.
 - `make signoff` has not been timed from a clean checkout; the stage and
-  check times of this pass are in the run record.
+  check times of each pass are in its run record.
