@@ -11,8 +11,9 @@ Second pass
 
 The second pass took the frozen RTL of commit cfaeefd through the flow of
 commit 4a94351 and its successors at both levels: the bank by ``make bank``
-on 8 threads, the top stage by stage on 14 threads against the second
-bank's views. It answers the first pass's misses at the top (buses through
+on 8 and then 14 threads (runs 8 and 10), and the top stage by stage, with
+the commands of the flow's make rules, on 8 and then 14 threads against the
+views of run 8 (run 9). It answers the first pass's misses at the top (buses through
 the channels, IR drop at the bumps, scan hold buffers and the banks'
 ``scan_in`` pins) and the bank's two electrical misses.
 
@@ -47,9 +48,10 @@ banks.
 The flow now types the masters named in ``groute_over_masters`` (the top's
 bank) as CORE while the router builds its grid and returns them to BLOCK at
 once; the detailed router reads the abstract's obstructions as they are.
-With that, ``drn_data[200]`` goes straight up M7 from its pin to the spine,
-and the top's setup after global route and repair went from -64.1 ps to
-+20.6 ps.
+With that, ``drn_data[200]`` goes straight up M7 from its pin to the spine.
+The top's setup before repair at global route went from -125.5 ps to
+-17.8 ps, and after repair (with the 30 ps margin of section 6) from
+-64.1 ps to +20.6 ps.
 
 3 Power grid
 ------------
