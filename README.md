@@ -9,9 +9,9 @@ top level, `sue_engine`, whose shared logic sits in a horizontal spine, and
 one hardened partition, `sue_bank`, placed eight times with five SRAM macros
 each (40 in all).
 
-![Top level after detailed routing: eight banks around the spine](runs/pictures/sue_engine_routed.png)
+![Top level after detailed routing in the first pass (run 7): eight banks around the spine](runs/pictures/sue_engine_routed.png)
 
-![Bank after detailed routing: four table macros at the sides, the queue macro at the pin edge](runs/pictures/sue_bank_routed.png)
+![Bank after detailed routing in the second pass (run 10): four table macros at the sides, the queue macro at the pin edge](runs/pictures/sue_bank_routed.png)
 
 The design is **not signed off**. The bank signs off: its whole sign-off run
 on its routed GDS gives SIGNOFF PASS (`runs/second_pass.rst`). The top does
