@@ -161,7 +161,7 @@ and route stage were run again, which gave the +20.6 ps above.
 Detailed routing did not finish. The router's first pass left 18,911
 markers after 48 minutes on 14 threads (18,553 in the first pass of the
 design), and its second pass stood at 40% with 12,121 markers after 31
-minutes. At that rate its eight passes would have outrun the session, so
+minutes. At that rate its eight passes would have taken several hours more, so
 the route stage was stopped and no routed top database exists for this
 pass. The global router found ample room in the spine (use of 19% on M2,
 16% on M3, 24% on M4, 4% on M5, 18% on M6 and 8% on M7), so the time goes
