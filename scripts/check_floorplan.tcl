@@ -203,6 +203,92 @@ foreach blockage [$block getBlockages] {
 check keepout_clear [expr {$intruders == 0}] "$intruders cells inside macro keep-outs"
 
 # ------------------------------------------------------------------
+# Macro legality
+# ------------------------------------------------------------------
+
+# A macro lies inside the core, overlaps no other instance, has its x on
+# the site grid and each signal pin centred on a track of its layer, as
+# place_macro leaves it.
+set first_row  [lindex [$block getRows] 0]
+set site_width [[$first_row getSite] getWidth]
+set site_x     [lindex [$first_row getOrigin] 0]
+
+# Track coordinates of a layer across its direction
+set track_sets [dict create]
+proc track_set {layer} {
+  global block track_sets
+  set name [$layer getName]
+  if {![dict exists $track_sets $name]} {
+    set grid [$block findTrackGrid $layer]
+    set coordinates {}
+    if {$grid ne "NULL"} {
+      set coordinates [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+    }
+    set lookup [dict create]
+    foreach coordinate $coordinates {
+      dict set lookup $coordinate 1
+    }
+    dict set track_sets $name $lookup
+  }
+  return [dict get $track_sets $name]
+}
+
+foreach inst $macros {
+  set box  [$inst getBBox]
+  set name [$inst getName]
+  check macro_in_core [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] &&
+                             [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] \
+    [format "%s spans %.3f %.3f to %.3f %.3f um, core %.3f %.3f to %.3f %.3f um" $name \
+      [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] \
+      [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+  check macro_site_grid [expr {([$box xMin] - $site_x) % $site_width == 0}] \
+    [format "%s at x %.3f um, site grid %.3f um" $name [um [$box xMin]] [um $site_width]]
+
+  set off_track {}
+  set pin_count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set geometry [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    if {$geometry eq ""} {
+      continue
+    }
+    set layer [$geometry getTechLayer]
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    incr pin_count
+    set pin [$iterm getBBox]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    } else {
+      set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    }
+    if {![dict exists [track_set $layer] $centre]} {
+      lappend off_track [[$iterm getMTerm] getName]
+    }
+  }
+  check macro_tracks [expr {[llength $off_track] == 0 && $pin_count > 0}] \
+    "$name has [llength $off_track] of $pin_count signal pins off their tracks [lrange $off_track 0 3]"
+}
+
+set overlaps {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![$other isPlaced]} {
+      continue
+    }
+    set area [$other getBBox]
+    if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+      lappend overlaps "[$inst getName] and [$other getName]"
+    }
+  }
+}
+check macro_overlap [expr {[llength $overlaps] == 0}] "[llength $overlaps] overlaps with a macro [lrange $overlaps 0 3]"
+
+# ------------------------------------------------------------------
 # Channels
 # ------------------------------------------------------------------
 
@@ -319,6 +405,57 @@ if {[dict exists $target supply_pins]} {
   set layers [lsort -unique $layers]
   check supply_pins [expr {$layers eq [list [dict get $target supply_pins]]}] \
     "block supply pins on $layers, plan [dict get $target supply_pins]"
+}
+
+# ------------------------------------------------------------------
+# Supply connections
+# ------------------------------------------------------------------
+
+# Every power and ground pin of a cell or macro is on the supply net of
+# its type once the database's connection rules are applied. Cells that
+# placement adds (port and repair buffers) join their supply nets only at
+# the routing stage's global_connect, so the rules are applied here first,
+# in memory, and the pins that they joined are counted.
+proc open_supply_pins {} {
+  global block
+  set open {}
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      incr count
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ne $type} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return [list $count $open]
+}
+
+set joined [llength [lindex [open_supply_pins] 1]]
+global_connect
+lassign [open_supply_pins] supply_count open_supplies
+set joined [expr {$joined - [llength $open_supplies]}]
+check supply_nets [expr {[llength $open_supplies] == 0 && $supply_count > 0}] \
+  "[llength $open_supplies] of $supply_count supply pins off their net, $joined joined by the connection rules [lrange $open_supplies 0 3]"
+
+# The grid of each net reaches every pin on it.
+foreach net_name {VDD VSS} {
+  set report [file rootname $db_path].$net_name.rpt
+  file delete $report
+  set failed [catch {check_power_grid -net $net_name -error_file $report} message]
+  set apart 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    set apart [llength [regexp -all -inline -line {^violation type:} [read $channel]]]
+    close $channel
+  }
+  check supply_grid [expr {!$failed && $apart == 0}] \
+    "$net_name has $apart shapes or instances apart from its grid[expr {$failed ? " ($message, $report)" : ""}]"
 }
 
 # ------------------------------------------------------------------
