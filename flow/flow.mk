@@ -21,6 +21,7 @@ FLOORPLAN_DB  = 2_floorplan.odb
 PLACE_DB      = 3_place.odb
 GROUTE_DB     = 3_groute.odb
 CTS_DB        = 4_cts.odb
+GROUTED_DB    = 5_1_groute.odb
 ROUTE_DB      = 5_route.odb
 ECO_DB        = 5_eco.odb
 FINAL_DB      = 6_final.odb
@@ -97,11 +98,17 @@ $(BUILD_DIR)/$(1)/$(CTS_DB): $(BUILD_DIR)/$(1)/stamps/cts
 $(BUILD_DIR)/$(1)/stamps/route: $(BUILD_DIR)/$(1)/$(CTS_DB) FORCE
 	$$(call write_stamp,$(BUILD_DIR)/$(1)/stamps/cts $(call stamp_inputs,$(1),route.tcl))
 
-$(BUILD_DIR)/$(1)/$(ROUTE_DB): $(BUILD_DIR)/$(1)/stamps/route
-	$$(call run_stage,$(1),route,route.tcl)
+$(BUILD_DIR)/$(1)/$(GROUTED_DB): $(BUILD_DIR)/$(1)/stamps/route
+	$$(call run_stage,$(1),route,route.tcl,$(GUI_SESSION),-gui)
+
+$(BUILD_DIR)/$(1)/stamps/droute: $(BUILD_DIR)/$(1)/$(GROUTED_DB) FORCE
+	$$(call write_stamp,$(BUILD_DIR)/$(1)/stamps/route $(call stamp_inputs,$(1),droute.tcl))
+
+$(BUILD_DIR)/$(1)/$(ROUTE_DB): $(BUILD_DIR)/$(1)/stamps/droute
+	$$(call run_stage,$(1),droute,droute.tcl)
 
 $(BUILD_DIR)/$(1)/stamps/eco: $(BUILD_DIR)/$(1)/$(ROUTE_DB) FORCE
-	$$(call write_stamp,$(BUILD_DIR)/$(1)/stamps/route flow/stages/extract.tcl $(call stamp_inputs,$(1),eco.tcl))
+	$$(call write_stamp,$(BUILD_DIR)/$(1)/stamps/droute flow/stages/extract.tcl $(call stamp_inputs,$(1),eco.tcl))
 
 $(BUILD_DIR)/$(1)/$(ECO_DB): $(BUILD_DIR)/$(1)/stamps/eco
 	$$(call run_stage,$(1),extract,extract.tcl)

@@ -131,6 +131,20 @@ proc open_stage_corners {file} {
   set_design_rules
 }
 
+# Routing layers and the global router's capacity adjustment, one value
+# for every layer and any of its own in groute_layer_adjustments.
+proc set_routing_resources {} {
+  global min_routing_layer max_routing_layer min_clock_routing_layer groute_adjustment
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_routing_layer-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_adjustment
+  if {[info exists ::groute_layer_adjustments]} {
+    dict for {layer adjustment} $::groute_layer_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+}
+
 # The SDC's port budgets follow the built tree (at_mean_arrival), so it is
 # read again once the tree stands.
 proc constrain_built_tree {} {

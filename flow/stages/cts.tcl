@@ -8,9 +8,7 @@ source [file join flow $block_name setup.tcl]
 reset_metrics
 open_stage_corners 3_place.odb
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_clock_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_adjustment
+set_routing_resources
 
 # The platform's clock wire estimate (51 ohm/um) is that of a thin layer;
 # the tree is routed on M4 and M5.

@@ -9,9 +9,7 @@ source [file join [file dirname [info script]] .. lib pictures.tcl]
 reset_metrics
 open_stage 3_place.odb
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_clock_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_adjustment
+set_routing_resources
 
 # Congestion is reported rather than fatal, so the map can be read.
 # Returns the total overflow from the router's summary.
@@ -50,6 +48,7 @@ write_metric overflow_repaired [route_with_report $congestion_report]
 estimate_parasitics -global_routing
 report_stage
 save_stage 3_groute.odb
+report_rows_routing_use [file join $report_dir routing_use_groute]
 
 # ------------------------------------------------------------------
 # Pictures

@@ -9,9 +9,7 @@ source $::env(SCAN_TCL)
 reset_metrics
 open_stage 2_floorplan.odb
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_clock_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_adjustment
+set_routing_resources
 
 # ------------------------------------------------------------------
 # Global placement
@@ -49,6 +47,8 @@ if {[sta::worst_slack -max] < 0} {
   check_placement
 }
 
+# Port and repair buffers join the supplies before the database is saved.
+global_connect
 estimate_parasitics -placement
 report_stage
 save_stage 3_place.odb

@@ -1,18 +1,17 @@
 # ------------------------------------------------------------------
 # route.tcl
-# Global route, repair, fill and detailed route
+# Global route, repair and fill before detailed routing
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. lib common.tcl]
 source [file join flow $block_name setup.tcl]
+source [file join [file dirname [info script]] .. lib pictures.tcl]
 reset_metrics
 open_stage_corners 4_cts.odb
 constrain_built_tree
 set_wire_rc -clock -layer M5
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_clock_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $groute_adjustment
+set_routing_resources
 
 proc route_overflow {} {
   global_route_over_blocks {tee -variable log {global_route -allow_congestion -verbose}}
@@ -54,11 +53,22 @@ estimate_parasitics -global_routing
 report_stage
 report_corners
 
+save_stage 5_1_groute.odb
+
 # ------------------------------------------------------------------
-# Detailed route
+# Routing use and pictures
 # ------------------------------------------------------------------
 
-detailed_route -output_drc [file join $report_dir route_drc.rpt] \
-  -droute_end_iter $droute_iterations -verbose 1
-write_metric router_violations [detailed_route_num_drvs]
-save_stage 5_route.odb
+report_rows_routing_use [file join $report_dir routing_use]
+
+set picture_dir [file join $build_dir pictures]
+file mkdir $picture_dir
+set die [[ord::get_db_block] getDieArea]
+set die_area [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+save_congestion_picture [file join $picture_dir ${block_name}_route_congestion.png] $die_area
+if {[info exists spine_picture] && $spine_picture} {
+  lassign [rows_area] rows_x0 rows_y0 rows_x1 rows_y1
+  set spine_area [list [um [$die xMin]] [expr {$rows_y0 - 2.0}] [um [$die xMax]] [expr {$rows_y1 + 2.0}]]
+  save_congestion_picture [file join $picture_dir ${block_name}_route_spine_congestion.png] $spine_area
+  save_layout_picture [file join $picture_dir ${block_name}_route_spine_layout.png] $spine_area 0.1
+}

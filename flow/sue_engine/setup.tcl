@@ -24,7 +24,11 @@ set macro_libs [dict create \
 set bank_columns  4
 set bank_channel  8.0
 set channel_limit 10.0
-set spine_height  48.0
+# The spine's height sets the horizontal tracks of the top. At 48 um its
+# middle two columns used 70% of M4 and M6 at global route, the ends 42%,
+# and the detailed router stalled there; 56 um keeps the die within its
+# outline goal.
+set spine_height  56.0
 set die_margin    6.0
 set macro_keepout 1.0
 set bump_pitch    50.0
@@ -45,8 +49,11 @@ set tap_distance 25
 # after its first timing pass (GPL-0305). Bins of 256 a side converge. Its
 # congestion estimate also saw a third of its tiles over capacity where
 # global route found no overflow, so the top places for timing and wire
-# length alone.
-set place_density     0.45
+# length alone. At a density of 0.45 the logic filled the middle two
+# columns' stretch of the spine and left both ends nearly empty, and the
+# first routed top had 1,776 of its 2,239 markers there. At 0.36, just
+# above the lowest feasible 0.31, it spreads over the whole spine.
+set place_density     0.36
 set place_bin_grid    256
 set place_routability 0
 set scan_chain_count  17
@@ -83,12 +90,17 @@ set min_routing_layer       M2
 set max_routing_layer       M7
 set min_clock_routing_layer M4
 set groute_adjustment       0.25
+# The first routed top's markers were mostly end-of-line rules on M2
+# (1,028 of 2,239), where the cells' pins are reached. Global routing
+# keeps more of M2 and M3 free for them and packs the upper layers more.
+set groute_layer_adjustments {M2 0.45 M3 0.35 M4 0.20 M5 0.20 M6 0.20 M7 0.20}
 set groute_over_masters     {sue_bank}
 set repair_slew_margin      20
 set spine_picture           1
-# The router stops after its eighth pass (the value is the index of the
-# last pass), and the layout goes to sign-off with the markers that remain.
-set droute_iterations       7
+# The value is the index of the router's last pass. The first routed top
+# took 30 to 45 minutes a pass, so a route that has not converged by then
+# is read rather than left to run.
+set droute_iterations       30
 # Fill goes in every threshold flavour, since a filler must match the
 # implant of the cells beside it.
 set fill_cells {}
