@@ -69,6 +69,7 @@ foreach row [read_rows [setting IR_LOAD]] {
   regexp {^(\S+)\s+(\S+)} $row -> name watts
   dict set watts_of $name $watts
 }
+set loaded $watts_of
 set given 0
 set total_watts 0.0
 foreach inst [$block getInsts] {
@@ -215,15 +216,101 @@ $pin setPlacementStatus FIRM
 analyze_power_grid -net $net_name -voltage_file $stem.voltage.csv -enable_em -em_outfile $stem.current.csv
 
 # ------------------------------------------------------------------
+# Worst drop
+# ------------------------------------------------------------------
+
+# The worst loaded instance of the voltage file. With IR_BANK_DROP set,
+# each copy of IR_BANK_MASTER also gets that drop inside the bank added
+# to the drop at its own node, because the drops of the levels add.
+set nominal [expr {[$net getSigType] eq "POWER" ? [setting IR_VOLTS] : 0.0}]
+set bank_drop ""
+if {[info exists ::env(IR_BANK_DROP)] && $::env(IR_BANK_DROP) ne ""} {
+  set bank_drop $::env(IR_BANK_DROP)
+}
+set worst {}
+set combined {}
+set copies {}
+set channel [open $stem.voltage.csv]
+set columns [split [gets $channel] ,]
+set name_column [lsearch $columns Instance]
+set x_column [lsearch $columns "X location"]
+set y_column [lsearch $columns "Y location"]
+set volts_column [lsearch $columns Voltage]
+if {-1 in [list $name_column $x_column $y_column $volts_column]} {
+  error "$stem.voltage.csv has no Instance, X location, Y location and Voltage columns"
+}
+while {[gets $channel line] >= 0} {
+  set fields [split $line ,]
+  set name [string map {\\ {}} [string trim [lindex $fields $name_column]]]
+  if {![dict exists $loaded $name]} continue
+  set drop [expr {abs([lindex $fields $volts_column] - $nominal)}]
+  set x [string trim [lindex $fields $x_column]]
+  set y [string trim [lindex $fields $y_column]]
+  if {$worst eq "" || $drop > [lindex $worst 0]} {
+    set worst [list $drop $name $x $y]
+  }
+  if {$bank_drop eq ""} continue
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq [setting IR_BANK_MASTER]} {
+    if {![dict exists $copies $name] || $drop > [lindex [dict get $copies $name] 0]} {
+      dict set copies $name [list $drop $inst]
+    }
+    set drop [expr {$drop + $bank_drop}]
+  }
+  if {$combined eq "" || $drop > [lindex $combined 0]} {
+    set combined [list $drop $name $x $y]
+  }
+}
+close $channel
+if {$worst eq ""} {
+  error "$stem.voltage.csv holds no voltage of a loaded instance"
+}
+puts [format "WORST %.9f %s %s %s" {*}$worst]
+if {$bank_drop ne ""} {
+  if {![dict size $copies]} {
+    error "no instance of [setting IR_BANK_MASTER] is in $stem.voltage.csv"
+  }
+  puts [format "COMBINED %.9f %s %s %s" {*}$combined]
+}
+
+# ------------------------------------------------------------------
 # Maps
 # ------------------------------------------------------------------
 
 # One map for each layer of IR_MAP_LAYERS, the first written as
-# STEM.png, the others as STEM_LAYER.png, on bins of about 1/100 of the die.
+# STEM.png, the others as STEM_LAYER.png, on bins of about 1/100 of the
+# die. A band under the die holds the lines of IR_CAPTION and the worst
+# drop, whose place is marked on the map.
 set die [$block getDieArea]
-set die_area [box_um $die]
-set die_span [expr {max([lindex $die_area 2] - [lindex $die_area 0], [lindex $die_area 3] - [lindex $die_area 1])}]
+lassign [box_um $die] die_x0 die_y0 die_x1 die_y1
+set die_span [expr {max($die_x1 - $die_x0, $die_y1 - $die_y0)}]
 set bin [expr {max(1.0, round($die_span / 100.0))}]
+set resolution [expr {$die_span / 1400.0}]
+set caption [split [string trim [setting IR_CAPTION]] \n]
+set design [$block getName]
+
+proc drop_text {drop} {
+  format "%.2f mV (%.3f%%)" [expr {$drop * 1e3}] [expr {100.0 * $drop / [setting IR_VOLTS]}]
+}
+
+proc save_map {path lines worst} {
+  global die_x0 die_y0 die_x1 die_y1 resolution
+  set line_height [expr {22 * $resolution}]
+  set band [expr {([llength $lines] + 1) * $line_height}]
+  set y [expr {$die_y0 - 0.5 * $line_height}]
+  foreach line $lines {
+    add_label -position [list [expr {$die_x0 + 8 * $resolution}] $y] -anchor "top left" -color white -size 11 $line
+    set y [expr {$y - $line_height}]
+  }
+  lassign $worst drop name x y
+  set anchor [expr {$y > $die_y1 - 0.05 * ($die_y1 - $die_y0) ? "top" : "bottom"}]
+  set anchor "$anchor [expr {$x > $die_x1 - 0.3 * ($die_x1 - $die_x0) ? "right" : "left"}]"
+  add_label -position [list $x $y] -anchor center -color white -size 28 "+"
+  add_label -position [list $x $y] -anchor $anchor -color white -size 12 "   worst [drop_text $drop]   "
+  save_image -area [list $die_x0 [expr {$die_y0 - $band}] $die_x1 $die_y1] -resolution $resolution $path
+  gui::clear_labels
+}
+
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible false
@@ -239,7 +326,28 @@ foreach layer [setting IR_MAP_LAYERS] {
   gui::set_heatmap IRDrop rebuild
   gui::set_display_controls "Heat Maps/IR Drop" visible true
   set path [expr {$first ? "$stem.png" : "${stem}_$layer.png"}]
-  save_image -area $die_area -resolution [expr {$die_span / 1400.0}] $path
+  set lines [list "$design $net_name, drop on $layer" {*}$caption]
+  lappend lines "Worst drop [drop_text [lindex $worst 0]] at [lindex $worst 1] ([lindex $worst 2], [lindex $worst 3]) um"
+  save_map $path $lines $worst
   puts "MAP $layer $path"
   set first 0
+}
+
+# both levels: each bank copy labelled with its node's drop, the drop
+# inside the bank and their sum
+if {$bank_drop ne ""} {
+  set layer [lindex [setting IR_MAP_LAYERS] end]
+  gui::set_heatmap IRDrop Layer $layer
+  gui::set_heatmap IRDrop rebuild
+  dict for {name entry} $copies {
+    lassign $entry drop inst
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    add_label -position [list [expr {($x0 + $x1) / 2}] [expr {0.6 * $y0 + 0.4 * $y1}]] -anchor center -color white -size 11 \
+      [format "%s: %.2f + %.2f = %.2f mV" $name [expr {$drop * 1e3}] [expr {$bank_drop * 1e3}] [expr {($drop + $bank_drop) * 1e3}]]
+  }
+  set lines [list "$design and banks $net_name, top grid drop on $layer, each bank copy labelled top + bank = sum" {*}$caption]
+  lappend lines "Drop inside the bank [drop_text $bank_drop], the bank's own worst under the same load"
+  lappend lines "Worst drop of both levels [drop_text [lindex $combined 0]] at [lindex $combined 1] ([lindex $combined 2], [lindex $combined 3]) um"
+  save_map ${stem}_combined.png $lines $combined
+  puts "MAP combined ${stem}_combined.png"
 }

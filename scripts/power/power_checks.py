@@ -29,12 +29,21 @@ IDLE_LIMIT_PCT = 15.0
 
 BANK_COPIES = 8
 
+# A row of the clock-group table may stand this far from the measurement:
+# its own rounding plus a twentieth.
+ROW_TOLERANCE_MW = 0.01
+ROW_TOLERANCE_SHARE = 0.05
+
 # Runs of the bench and the window of each that gives its activity
 LOADS = {
     "idle":     {"plusargs": ["+test=idle"],     "window": ("idle_start_ns", "idle_end_ns")},
     "workload": {"plusargs": ["+test=workload"], "window": ("workload_start_ns", "workload_end_ns")},
     "bist":     {"plusargs": ["+test=bist"],     "window": ("bist_start_ns", "bist_done_ns")},
 }
+
+# The specification's IR limit of both levels together at peak, which is
+# its 3% per rail at 1.25 times peak (Power grid section)
+COMBINED_LIMIT_PCT = 2.4
 
 # IR maps: the cells' rails, then the SRAM pins in the bank and the M7
 # straps over the banks at the top
@@ -381,7 +390,9 @@ def group_rules():
     data = tomllib.loads(need(HERE / "clock_groups.toml", "clock group map").read_text())
     rules = []
     for entry in data.get("group", []):
-        rules.append({"name": entry["name"], "level": entry["level"],
+        if not entry.get("enable"):
+            raise CheckError(f"clock group {entry.get('name')} in clock_groups.toml gives no enable")
+        rules.append({"name": entry["name"], "level": entry["level"], "enable": entry["enable"],
                       "gates": [re.compile(text) for text in entry.get("gates", [])],
                       "flops": [re.compile(text) for text in entry.get("flops", [])],
                       "default": entry.get("default")})
@@ -507,30 +518,48 @@ def attribute(folder, load, level, rules):
 # Specification's table of clock groups
 # ------------------------------------------------------------------
 
-def specification_table(path):
-    """Rows of the clock-group table: name, level, flops, enable, idle, milliwatts."""
+def rst_table(path, header_pattern, what):
+    """The cells of the simple table whose header line matches, one list for each row."""
     lines = need(path, "specification").read_text().splitlines()
-    header = next((index for index, line in enumerate(lines)
-                   if re.match(r"^Group +Level +Flops +Enable +Idle +Idle mW\s*$", line)), None)
-    if header is None or header == 0 or not re.match(r"^=+( +=+){5}\s*$", lines[header - 1]):
-        raise CheckError(f"the specification {path} has no table of clock groups (Group, Level, Flops, Enable, Idle, Idle mW)")
+    header = next((index for index, line in enumerate(lines) if re.match(header_pattern, line)), None)
+    if header is None or header == 0 or not re.match(r"^=+( +=+)+\s*$", lines[header - 1]):
+        raise CheckError(f"the specification {path} has no {what}")
     rule = lines[header - 1]
     edges = [match.start() for match in re.finditer(r"=+", rule)] + [None]
     rows = []
     for line in lines[header + 2:]:
         if line.strip() == rule.strip():
             break
-        if not line.strip():
-            continue
-        cells = [line[edges[index]:edges[index + 1]].strip() for index in range(6)]
+        if line.strip():
+            rows.append([line[edges[index]:edges[index + 1]].strip() for index in range(len(edges) - 1)])
+    return rows
+
+
+def specification_table(path):
+    """Rows of the clock-group table: name, level, flops, enable, idle, milliwatts."""
+    rows = []
+    for cells in rst_table(path, r"^Group +Level +Flops +Enable +Idle +Idle mW\s*$",
+                           "table of clock groups (Group, Level, Flops, Enable, Idle, Idle mW)"):
         name, level, flops, enable, idle, milliwatts = cells
         try:
             rows.append({"name": name, "level": level, "flops": int(flops.replace(",", "")) if flops else 0,
                          "enable": enable, "idle": idle, "mw": float(milliwatts) if milliwatts else 0.0})
         except ValueError:
-            raise CheckError(f"cannot read the clock-group row {line.strip()!r}")
+            raise CheckError(f"cannot read the clock-group row {'  '.join(cells)!r}")
     if not rows or rows[-1]["name"] != "Total":
         raise CheckError("the clock-group table has no Total row")
+    return rows
+
+
+def level_table(path):
+    """Rows of the table of idle power by level: level, idle and full-load milliwatts, idle share."""
+    rows = {}
+    for cells in rst_table(path, r"^Level +Idle mW +Full mW +Idle % +Basis\s*$",
+                           "table of idle power by level (Level, Idle mW, Full mW, Idle %, Basis)"):
+        try:
+            rows[cells[0].lower()] = {"idle_mw": float(cells[1]), "full_mw": float(cells[2]), "ratio_pct": float(cells[3])}
+        except ValueError:
+            raise CheckError(f"cannot read the idle-power row {'  '.join(cells)!r}")
     return rows
 
 
@@ -538,34 +567,101 @@ def specification_table(path):
 # Idle power
 # ------------------------------------------------------------------
 
-def idle_check(args, work, folders, report):
+def workload_lines(activity, work, levels):
+    """One line for each load: its bench run, window and activity files."""
+    lines = []
+    for load, entry in activity.items():
+        plusargs = " ".join(LOADS[load]["plusargs"])
+        saifs = ", ".join(str(shown(work / level / f"{load}.saif")) for level in levels)
+        lines.append(f"  {load:<9} bench run {plusargs}, {entry['cycles']} cycles from {entry['from_ns']:.3f} to "
+                     f"{entry['to_ns']:.3f} ns, counts {shown(entry['counts'])}, SAIF {saifs}")
+    return lines
+
+
+def idle_state(flops, clocked, milliwatts):
+    """A group's clock at idle: high where half its flops are clocked, low where a twentieth or fewer are.
+    A group without flops (the macro clock pins) is judged by the power of its gated nets."""
+    if not flops:
+        return "low" if milliwatts <= ROW_TOLERANCE_MW else "high"
+    if clocked >= 0.5 * flops:
+        return "high"
+    if clocked <= 0.05 * flops:
+        return "low"
+    return "mixed"
+
+
+def measured_rows(rules, idle_top, idle_bank):
+    """The clock-group table as measured: the groups of clock_groups.toml, then trunk, leakage and other logic."""
+    empty = {"watts": 0.0, "flops": 0, "clocked": 0, "gates": 0}
+    rows = []
+    for rule in rules:
+        source, copies = (idle_bank, BANK_COPIES) if rule["level"] == "bank" else (idle_top, 1)
+        entry = source.get(rule["name"], empty)
+        flops, clocked, milliwatts = copies * entry["flops"], copies * entry["clocked"], copies * entry["watts"] * 1e3
+        rows.append({"name": rule["name"], "level": rule["level"], "flops": flops, "clocked": clocked,
+                     "enable": rule["enable"], "idle": idle_state(flops, clocked, milliwatts), "mw": milliwatts})
+    gates = sum(entry["gates"] for entry in idle_top.values()) + BANK_COPIES * sum(entry["gates"] for entry in idle_bank.values())
+    for name, enable, idle in ((f"{TRUNK} ({gates} gates)", "running", "high"), (LEAKAGE, "", "high"), (LOGIC, "", "")):
+        key = TRUNK if name.startswith(TRUNK) else name
+        watts = idle_top.get(key, empty)["watts"] + BANK_COPIES * idle_bank.get(key, empty)["watts"]
+        rows.append({"name": name, "level": "both", "flops": 0, "clocked": 0, "enable": enable, "idle": idle, "mw": watts * 1e3})
+    rows.append({"name": "Total", "level": "", "flops": sum(row["flops"] for row in rows), "clocked": 0, "enable": "",
+                 "idle": "", "mw": sum(row["mw"] for row in rows)})
+    return rows, gates
+
+
+def table_text(rows):
+    """Rows in the specification's layout of the clock-group table."""
+    cells = [("Group", "Level", "Flops", "Enable", "Idle", "Idle mW")]
+    for row in rows:
+        cells.append((row["name"], row["level"], f"{row['flops']:,}" if row["flops"] else "", row["enable"] or "",
+                      row["idle"], f"{row['mw']:.2f}"))
+    widths = [max(len(line[column]) for line in cells) for column in range(6)]
+    widths[0] = max(widths[0], 36)
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(values):
+        text = []
+        for column, (value, width) in enumerate(zip(values, widths)):
+            right = column in (2, 5) and value not in ("Flops", "Idle mW")
+            text.append(value.rjust(width) if right else value.ljust(width))
+        return "  ".join(text).rstrip()
+
+    return "\n".join([rule, line(cells[0]), rule, *(line(values) for values in cells[1:]), rule]) + "\n"
+
+
+def idle_check(args, work, folders, report, activity):
     rules = group_rules()
     measured = {}
     for level, folder in folders.items():
         for load in ("idle", "workload"):
             measured[level, load] = attribute(folder, load, level, rules)
 
-    # levels: the bank alone, and the engine with every bank copy at the bank's figure
+    # levels: the bank alone, the top's own cells, and the engine with every bank copy at the bank's figure
     ratios = {}
     lines = ["Idle power against full load, standard cells only (macros left out), typical corner", ""]
-    lines.append(f"{'level':<8} {'idle mW':>10} {'full mW':>10} {'ratio %':>8} {'limit %':>8}  result")
+    lines += workload_lines({load: activity[load] for load in ("idle", "workload")}, work, ("bank", "top"))
+    lines += ["", f"{'level':<8} {'idle mW':>10} {'full mW':>10} {'ratio %':>8} {'limit %':>8}  result"]
     failed = []
-    for level in ("bank", "engine"):
-        if level == "bank":
-            idle, full = measured["bank", "idle"][1], measured["bank", "workload"][1]
-        else:
+    for level in ("bank", "top", "engine"):
+        if level == "engine":
             idle = measured["top", "idle"][1] + BANK_COPIES * measured["bank", "idle"][1]
             full = measured["top", "workload"][1] + BANK_COPIES * measured["bank", "workload"][1]
+        else:
+            idle, full = measured[level, "idle"][1], measured[level, "workload"][1]
         if full <= 0:
             raise CheckError(f"the full-load standard-cell power of the {level} is {full} W")
         ratio = 100.0 * idle / full
         ratios[level] = {"idle_mw": idle * 1e3, "full_mw": full * 1e3, "ratio_pct": ratio}
         verdict = "pass" if ratio <= args.idle_limit_pct else "FAIL"
-        if verdict == "FAIL":
+        if level == "top":
+            verdict = "not judged"
+        elif verdict == "FAIL":
             failed.append(f"the {level}'s idle power is {ratio:.2f}% of full load, over {args.idle_limit_pct}%")
         lines.append(f"{level:<8} {idle * 1e3:>10.3f} {full * 1e3:>10.3f} {ratio:>8.2f} {args.idle_limit_pct:>8.2f}  {verdict}")
     lines.append("")
     lines.append(f"The engine's figure is the top's cells plus {BANK_COPIES} times the bank's own (activity of u_bank0).")
+    lines.append("The top's own cells never run without the banks, so the limit holds for the bank and the engine.")
 
     # The limit counts standard cells on both sides. Read against the whole
     # full-load power, SRAMs at their given figures, it would be looser.
@@ -576,68 +672,67 @@ def idle_check(args, work, folders, report):
                  f"the engine's idle cells would be {100.0 * ratios['engine']['idle_mw'] / whole:.2f}%; not judged.")
     report["idle"] = ratios
 
+    # levels against the specification, to its rounding plus a twentieth
+    stated = level_table(args.specification)
+    for level, figures in ratios.items():
+        if level not in stated:
+            failed.append(f"the specification's table of idle power by level has no row {level}")
+            continue
+        for key, rounding in (("idle_mw", 0.005), ("full_mw", 0.005), ("ratio_pct", 0.05)):
+            if abs(stated[level][key] - figures[key]) > rounding + ROW_TOLERANCE_SHARE * abs(figures[key]):
+                failed.append(f"the specification's idle-power table gives the {level} {key} {stated[level][key]}, measured {figures[key]:.3f}")
+    unknown = sorted(set(stated) - set(ratios))
+    if unknown:
+        failed.append(f"the specification's table of idle power by level names {', '.join(unknown)}")
+
     # clock groups against the specification
     table = specification_table(args.specification)
-    known = {rule["name"] for rule in rules} | {TRUNK, LEAKAGE, LOGIC}
-    names = {row["name"] for row in table} - {"Total"}
-    spec_trunk = next((row for row in table if row["name"].startswith(TRUNK)), None)
-    spec_leakage = next((row for row in table if row["name"].startswith(LEAKAGE)), None)
-    if not spec_trunk or not spec_leakage:
-        raise CheckError("the clock-group table has no trunk or no leakage row")
-    unmapped = sorted(names - known - {spec_trunk["name"], spec_leakage["name"]})
-    missing = sorted({rule["name"] for rule in rules} - names)
-    if unmapped or missing:
-        raise CheckError("the clock-group table and clock_groups.toml differ: "
-                         + "; ".join(filter(None, [unmapped and f"no cells for {', '.join(unmapped)}",
-                                                   missing and f"not in the table: {', '.join(missing)}"])))
-
-    idle_top, idle_bank = measured["top", "idle"][0], measured["bank", "idle"][0]
+    rows, gates = measured_rows(rules, measured["top", "idle"][0], measured["bank", "idle"][0])
+    (work / "clock_groups.rst").write_text(table_text(rows))
+    by_name = {row["name"]: row for row in table}
+    if len(by_name) != len(table):
+        raise CheckError("the clock-group table names a group twice")
     lines += ["", "Idle power by clock group against the specification's table (bank rows: eight copies)", ""]
-    lines.append(f"{'group':<38} {'level':<5} {'flops':>7} {'table':>7} {'clocked':>8} {'table':>6} "
+    lines.append(f"{'group':<38} {'level':<5} {'flops':>7} {'table':>7} {'clocked':>8} {'idle':>6} {'table':>6} "
                  f"{'idle mW':>8} {'table':>7} {'diff':>8}")
     comparison = []
-    for row in table:
-        if row["name"] == "Total":
-            continue
-        if row is spec_trunk:
-            key, copies = TRUNK, None
-        elif row is spec_leakage:
-            key, copies = LEAKAGE, None
+    for row in rows:
+        key = row["name"]
+        if key.startswith(TRUNK):
+            key = next((name for name in by_name if name.startswith(TRUNK)), key)
+        spec = by_name.pop(key, None)
+        faults = []
+        if spec is None:
+            if row["name"] != LOGIC or abs(row["mw"]) > ROW_TOLERANCE_MW:
+                faults.append("missing from the table")
+            spec = {"name": key, "level": "", "flops": 0, "idle": "", "mw": 0.0}
         else:
-            key, copies = row["name"], BANK_COPIES if row["level"] == "bank" else 1
-        if copies is None:
-            top_entry = idle_top.get(key, {"watts": 0.0, "flops": 0, "clocked": 0, "gates": 0})
-            bank_entry = idle_bank.get(key, {"watts": 0.0, "flops": 0, "clocked": 0, "gates": 0})
-            watts = top_entry["watts"] + BANK_COPIES * bank_entry["watts"]
-            flops = clocked = 0
-        else:
-            source = idle_bank if row["level"] == "bank" else idle_top
-            entry = source.get(key, {"watts": 0.0, "flops": 0, "clocked": 0, "gates": 0})
-            watts, flops, clocked = copies * entry["watts"], copies * entry["flops"], copies * entry["clocked"]
-        share = f"{100.0 * clocked / flops:.0f}%" if flops else "-"
-        # a stopped group may clock a twentieth of its flops, a running one must clock half
-        runs_anyway = flops and row["idle"] == "low" and clocked > 0.05 * flops
-        stands_still = flops and row["idle"] == "high" and clocked < 0.5 * flops
-        differs = bool(runs_anyway or stands_still)
-        comparison.append({"group": row["name"], "level": row["level"], "flops": flops, "table_flops": row["flops"],
-                           "clocked_pct": 100.0 * clocked / flops if flops else None, "table_idle": row["idle"],
-                           "idle_mw": watts * 1e3, "table_mw": row["mw"], "diff_mw": watts * 1e3 - row["mw"],
-                           "enable_differs": differs})
-        lines.append(f"{row['name'][:38]:<38} {row['level']:<5} {flops:>7} {row['flops']:>7} {share:>8} {row['idle']:>6} "
-                     f"{watts * 1e3:>8.3f} {row['mw']:>7.2f} {watts * 1e3 - row['mw']:>+8.3f}"
-                     + ("  clock runs, table says stopped" if runs_anyway else "")
-                     + ("  clock stopped, table says running" if stands_still else ""))
-    logic = (idle_top.get(LOGIC, {"watts": 0.0})["watts"] + BANK_COPIES * idle_bank.get(LOGIC, {"watts": 0.0})["watts"]) * 1e3
-    lines.append(f"{LOGIC:<38} {'both':<5} {'':>7} {'':>7} {'':>8} {'':>6} {logic:>8.3f} {'-':>7} {logic:>+8.3f}")
-    total_mw = ratios["engine"]["idle_mw"]
-    table_total = next(row["mw"] for row in table if row["name"] == "Total")
-    lines.append(f"{'Total':<38} {'':<5} {'':>7} {'':>7} {'':>8} {'':>6} {total_mw:>8.3f} {table_total:>7.2f} {total_mw - table_total:>+8.3f}")
-    gates = sum(entry["gates"] for entry in idle_top.values()) + BANK_COPIES * sum(entry["gates"] for entry in idle_bank.values())
-    table_gates = re.search(r"\((\d[\d,]*) gates\)", spec_trunk["name"])
+            if spec["name"] != row["name"]:
+                faults.append(f"named {spec['name']!r}, measured {row['name']!r}")
+            if spec["level"] != row["level"]:
+                faults.append(f"level {spec['level']}, measured {row['level']}")
+            if spec["flops"] != row["flops"]:
+                faults.append(f"{spec['flops']} flops, measured {row['flops']}")
+            if spec["idle"] != row["idle"]:
+                faults.append(f"clock {spec['idle'] or 'blank'} at idle, measured {row['idle'] or 'blank'}")
+            if abs(spec["mw"] - row["mw"]) > ROW_TOLERANCE_MW + ROW_TOLERANCE_SHARE * abs(row["mw"]):
+                faults.append(f"{spec['mw']:.2f} mW, measured {row['mw']:.3f} mW")
+        if faults:
+            failed.append(f"clock-group table, {key}: {'; '.join(faults)}")
+        share = f"{100.0 * row['clocked'] / row['flops']:.0f}%" if row["flops"] and row["name"] != "Total" else "-"
+        comparison.append({"group": row["name"], "level": row["level"], "flops": row["flops"], "table_flops": spec["flops"],
+                           "clocked_pct": 100.0 * row["clocked"] / row["flops"] if row["flops"] else None,
+                           "idle": row["idle"], "table_idle": spec["idle"], "idle_mw": row["mw"], "table_mw": spec["mw"],
+                           "diff_mw": row["mw"] - spec["mw"], "faults": faults})
+        lines.append(f"{row['name'][:38]:<38} {row['level']:<5} {row['flops']:>7} {spec['flops']:>7} {share:>8} {row['idle']:>6} "
+                     f"{spec['idle']:>6} {row['mw']:>8.3f} {spec['mw']:>7.2f} {row['mw'] - spec['mw']:>+8.3f}"
+                     + ("  differs" if faults else ""))
+    for name in by_name:
+        failed.append(f"clock-group table, {name}: no such group in clock_groups.toml")
     lines.append("")
-    lines.append(f"Clock gates: {gates} in the netlists" + (f", {table_gates[1]} in the table" if table_gates else ""))
+    lines.append(f"Clock gates: {gates} in the netlists. The measured table is written to {shown(work / 'clock_groups.rst')}.")
     report["clock_groups"] = comparison
-    report["idle_total_vs_table_mw"] = {"measured": total_mw, "table": table_total}
+    report["idle_total_vs_table_mw"] = {"measured": rows[-1]["mw"], "table": comparison[-1]["table_mw"]}
     return lines, failed
 
 
@@ -676,7 +771,31 @@ def load_file(folder, load, path, extra):
     return total
 
 
-def ir_check(args, work, folders, report):
+def ir_caption(load, entry, level, work, loads, total, database, bank_total=None):
+    """The lines under an IR map that name its database and load."""
+    plusargs = " ".join(LOADS[load]["plusargs"])
+    sram = ", ".join(f"{milliwatts} mW a {name}" for name, milliwatts in macro_milliwatts().items())
+    lines = [f"Database: {Path(database).resolve()}",
+             f"Load: {load}, bench run {plusargs}, {entry['cycles']} cycles from {entry['from_ns']:.3f} to {entry['to_ns']:.3f} ns",
+             f"Activity: {shown(entry['counts'])} as {shown(work / level / f'{load}.saif')}",
+             f"Instance powers: {shown(loads)}, {total * 1e3:.2f} mW at typical, 1.0 times the load"]
+    if bank_total is not None:
+        lines.append(f"Each bank copy draws the bank's own total of {bank_total * 1e3:.2f} mW at its node")
+    lines.append(f"Estimate: the SRAMs draw their given full-rate powers ({sram}), not characterized ones")
+    return "\n".join(lines)
+
+
+def map_figures(text, log_path):
+    """The worst drop and, where the banks are added, the worst of both levels, from an IR session."""
+    found = {}
+    for kind, volts, name, x, y in re.findall(r"^(WORST|COMBINED) (\S+) (\S+) (\S+) (\S+)$", text, re.M):
+        found[kind] = {"volts": float(volts), "at": f"{name} ({x}, {y})"}
+    if "WORST" not in found:
+        raise CheckError(f"the IR session gives no worst drop; see {log_path}")
+    return found
+
+
+def ir_check(args, work, folders, report, activity):
     volts = nominal_volts()
     ohms = work / "sheet_ohms.txt"
     ohms.write_text("".join(f"{layer} {value}\n" for layer, value in SHEET_OHMS.items()))
@@ -685,10 +804,13 @@ def ir_check(args, work, folders, report):
         raise CheckError("the bank's limits give no SRAM power (power.macro_mw)")
     source_note = top_sources(args.bumps)
     lines = ["Static IR drop at typical, 1.0 times each load (macros at their given full-rate figures: estimates)", ""]
-    lines.append(f"{'level':<6} {'load':<9} {'net':<4} {'load mW':>9} {'drop mV':>8} {'drop %':>7} {'limit %':>8}  result  map")
+    lines += workload_lines({load: activity[load] for load in ("workload", "bist")}, work, ("bank", "top"))
+    lines += ["", f"{'level':<6} {'load':<9} {'net':<4} {'load mW':>9} {'drop mV':>8} {'drop %':>7} {'limit %':>8}  result  worst at"]
     failed = []
     results = []
     bank_total = {}
+    bank_drop = {}
+    both = []
     for level in ("bank", "top"):
         folder = folders[level]
         limit = args.ir_limit_pct.get(level) or limits({"bank": "sue_bank", "top": "sue_engine"}[level])["limits"]["ir_drop_pct"]
@@ -702,15 +824,24 @@ def ir_check(args, work, folders, report):
                 bank_total[load] = total
             for net in ("VDD", "VSS"):
                 stem = work / f"ir_{level}_{load}_{net}"
+                caption = ir_caption(load, activity[load], level, work, loads, total, database,
+                                     None if level == "bank" else bank_total[load])
                 env = {"IR_DB": str(need(database, f"{level} database")), "IR_NET": net, "IR_VOLTS": str(volts),
                        "IR_LOAD": str(loads), "IR_SOURCES": sources, "IR_OHMS": str(ohms), "IR_OUT": str(stem),
-                       "IR_MAP_LAYERS": MAP_LAYERS[level], "QT_QPA_PLATFORM": "offscreen"}
+                       "IR_MAP_LAYERS": MAP_LAYERS[level], "IR_CAPTION": caption, "QT_QPA_PLATFORM": "offscreen"}
+                if level == "top":
+                    env |= {"IR_BANK_DROP": repr(bank_drop[load, net]), "IR_BANK_MASTER": "sue_bank"}
                 text = run(["openroad", "-no_init", "-no_splash", "-gui", "-threads", "2", "-exit", HERE / "ir.tcl"],
                            Path(f"{stem}.log"), env=env, timeout=2 * 3600)
                 if re.search(r"PSM-007[123]\]", text):
                     raise CheckError(f"the solver found no node under the sources of {net} at the {level}; see {stem}.log")
-                drop = worst_drop(Path(f"{stem}.voltage.csv"), net, volts, loads)
+                found = map_figures(text, f"{stem}.log")
+                drop = found["WORST"]
                 maps = [Path(f"{stem}.png")] + [Path(f"{stem}_{layer}.png") for layer in MAP_LAYERS[level].split()[1:]]
+                if level == "bank":
+                    bank_drop[load, net] = drop["volts"]
+                else:
+                    maps.append(Path(f"{stem}_combined.png"))
                 for picture in maps:
                     need(picture, "IR map")
                 share = 100.0 * drop["volts"] / volts
@@ -718,12 +849,36 @@ def ir_check(args, work, folders, report):
                 if verdict == "FAIL":
                     failed.append(f"the {level}'s {net} drops {share:.3f}% under the {load} load, over {limit}%")
                 results.append({"level": level, "load": load, "net": net, "load_mw": total * 1e3, "drop_mv": drop["volts"] * 1e3,
-                                "drop_pct": share, "limit_pct": limit, "at": drop["at"], "maps": [str(shown(picture)) for picture in maps]})
+                                "drop_pct": share, "limit_pct": limit, "at": drop["at"], "maps": [str(shown(picture)) for picture in maps],
+                                "window_ns": [activity[load]["from_ns"], activity[load]["to_ns"]], "activity": activity[load]["counts"]})
                 lines.append(f"{level:<6} {load:<9} {net:<4} {total * 1e3:>9.2f} {drop['volts'] * 1e3:>8.3f} {share:>7.3f} "
-                             f"{limit:>8.2f}  {verdict:<6}  {shown(f'{stem}.png')}")
+                             f"{limit:>8.2f}  {verdict:<6}  {drop['at']}")
+                if level == "top":
+                    if "COMBINED" not in found:
+                        raise CheckError(f"the IR session of the top gives no drop of both levels; see {stem}.log")
+                    both.append((load, net, found["COMBINED"], maps[-1]))
+
+    # both levels, whose drops add
+    lines += ["", f"Both levels together, against the specification's {COMBINED_LIMIT_PCT}% at peak "
+                  f"({COMBINED_LIMIT_PCT * 1.25:.1f}% at 1.25 times peak; a static drop scales with its load)", ""]
+    lines.append(f"{'load':<9} {'net':<4} {'drop mV':>8} {'drop %':>7} {'x1.25 %':>8} {'limit %':>8}  result  worst at")
+    for load, net, drop, picture in both:
+        share = 100.0 * drop["volts"] / volts
+        verdict = "pass" if share <= COMBINED_LIMIT_PCT else "FAIL"
+        if verdict == "FAIL":
+            failed.append(f"both levels' {net} drops {share:.3f}% under the {load} load, over {COMBINED_LIMIT_PCT}%")
+        results.append({"level": "both", "load": load, "net": net, "drop_mv": drop["volts"] * 1e3, "drop_pct": share,
+                        "drop_pct_125": 1.25 * share, "limit_pct": COMBINED_LIMIT_PCT, "at": drop["at"], "maps": [str(shown(picture))],
+                        "window_ns": [activity[load]["from_ns"], activity[load]["to_ns"]], "activity": activity[load]["counts"]})
+        lines.append(f"{load:<9} {net:<4} {drop['volts'] * 1e3:>8.3f} {share:>7.3f} {1.25 * share:>8.3f} {COMBINED_LIMIT_PCT:>8.2f}  "
+                     f"{verdict:<6}  {drop['at']}")
     lines.append("")
-    lines.append("The top's banks draw the bank's own total (cells and SRAMs) over their M6 pins; the drops of the two levels add.")
+    lines.append("The top's banks draw the bank's own total (cells and SRAMs) at their nodes; the bank's worst drop is added there.")
     lines.append(f"Sources: the bank over its M6 pins, the top at the {source_note}.")
+    lines.append("Every drop rests on the given SRAM powers and is an estimate.")
+    lines.append("")
+    lines.append("Maps:")
+    lines += [f"  {picture}" for picture in dict.fromkeys(picture for result in results for picture in result["maps"])]
     report["ir"] = results
     return lines, failed
 
@@ -746,24 +901,6 @@ def top_sources(bumps):
     return f"{len(points)} bump points, as sign-off's power.sources"
 
 
-def worst_drop(path, net, volts, loads):
-    rows = need(path, "voltage file").read_text().splitlines()
-    header = [word.strip() for word in rows[0].split(",")]
-    named = {line.split()[0] for line in loads.read_text().splitlines() if line}
-    worst = None
-    for line in rows[1:]:
-        values = dict(zip(header, (word.strip() for word in line.split(","))))
-        name = values.get("Instance", "").replace("\\", "")
-        if name not in named:
-            continue
-        drop = abs(float(values["Voltage"]) - (volts if net == "VDD" else 0.0))
-        if worst is None or drop > worst["volts"]:
-            worst = {"volts": drop, "at": f"{name} ({values.get('X location')}, {values.get('Y location')})"}
-    if worst is None:
-        raise CheckError(f"{path} holds no voltage of a loaded instance")
-    return worst
-
-
 # ------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------
@@ -781,22 +918,32 @@ def limit_pairs(text):
 def main():
     parser = argparse.ArgumentParser(description="Idle power against full load, and static IR drop under the workload and BIST, at both levels.")
     parser.add_argument("checks", nargs="*", default=["idle", "ir"], choices=["idle", "ir"])
-    parser.add_argument("--bank-db", default="build/sue_bank/6_final.odb")
-    parser.add_argument("--bank-netlist", default="build/sue_bank/6_final.v")
-    parser.add_argument("--bank-spef", default="build/sue_bank/6_final.spef")
-    parser.add_argument("--bank-lib", default="build/sue_bank/views/sue_bank_typical.lib")
-    parser.add_argument("--top-db", default="build/sue_engine/6_final.odb")
-    parser.add_argument("--top-netlist", default="build/sue_engine/6_final.v")
-    parser.add_argument("--top-spef", default="build/sue_engine/6_final.spef")
-    parser.add_argument("--bumps", default="build/sue_engine/bumps.txt")
+    parser.add_argument("--build-dir", default=os.environ.get("BUILD_DIR") or "build",
+                        help="build folder whose sue_bank and sue_engine give the inputs below")
+    parser.add_argument("--bank-db")
+    parser.add_argument("--bank-netlist")
+    parser.add_argument("--bank-spef")
+    parser.add_argument("--bank-lib")
+    parser.add_argument("--top-db")
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--top-spef")
+    parser.add_argument("--bumps")
     parser.add_argument("--specification", default="doc/plan.rst")
-    parser.add_argument("--build", default="build/power")
+    parser.add_argument("--build", help="output folder (BUILD_DIR/power)")
     parser.add_argument("--idle-limit-pct", type=float, default=IDLE_LIMIT_PCT)
     parser.add_argument("--ir-limit-pct", nargs="*", default=[], metavar="LEVEL=PCT")
     parser.add_argument("--annotated-pct", type=float, default=95.0)
     parser.add_argument("--reuse-activity", action="store_true", help="take the activity of the last run in the build folder")
     args = parser.parse_args()
     os.chdir(ROOT)
+    build = Path(args.build_dir)
+    inputs = {"bank_db": "sue_bank/6_final.odb", "bank_netlist": "sue_bank/6_final.v", "bank_spef": "sue_bank/6_final.spef",
+              "bank_lib": "sue_bank/views/sue_bank_typical.lib", "top_db": "sue_engine/6_final.odb",
+              "top_netlist": "sue_engine/6_final.v", "top_spef": "sue_engine/6_final.spef", "bumps": "sue_engine/bumps.txt"}
+    for key, path in inputs.items():
+        if getattr(args, key) is None:
+            setattr(args, key, str(build / path))
+    args.build = args.build or str(build / "power")
     args.ir_limit_pct = limit_pairs(args.ir_limit_pct)
 
     # bars may be tightened, never loosened
@@ -812,8 +959,7 @@ def main():
 
     work = ROOT / args.build
     work.mkdir(parents=True, exist_ok=True)
-    report = {"inputs": {key: getattr(args, key) for key in ("bank_db", "bank_netlist", "bank_spef", "top_db", "top_netlist",
-                                                             "top_spef", "bumps")}}
+    report = {"inputs": {key: str(Path(getattr(args, key)).resolve()) for key in inputs}}
     lines = []
     started = time.time()
     try:
@@ -824,6 +970,7 @@ def main():
             need(path, what)
         if "idle" in args.checks:
             specification_table(args.specification)
+            level_table(args.specification)
             group_rules()
         if "ir" in args.checks:
             top_sources(args.bumps)
@@ -841,12 +988,12 @@ def main():
         folders = {level: level_power(args, work, level, activity) for level in ("bank", "top")}
         if "idle" in args.checks:
             log("idle power")
-            more, missed = idle_check(args, work, folders, report)
+            more, missed = idle_check(args, work, folders, report, activity)
             lines += more + [""]
             failed += missed
         if "ir" in args.checks:
             log("IR drop")
-            more, missed = ir_check(args, work, folders, report)
+            more, missed = ir_check(args, work, folders, report, activity)
             lines += more + [""]
             failed += missed
     except CheckError as error:
