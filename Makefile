@@ -11,17 +11,19 @@ BLOCK ?= sue_bank
 
 include flow/flow.mk
 -include flow/synth.mk
+include flow/handoff.mk
 
 # ------------------------------------------------------------------
 # Stages of one block
 # ------------------------------------------------------------------
 
-.PHONY: floorplan place groute cts route eco final gds views check_floorplan
+.PHONY: floorplan place groute cts grouted route eco final gds views check_floorplan
 
 floorplan: $(BUILD_DIR)/$(BLOCK)/$(FLOORPLAN_DB)
 place:     $(BUILD_DIR)/$(BLOCK)/$(PLACE_DB)
 groute:    $(BUILD_DIR)/$(BLOCK)/$(GROUTE_DB)
 cts:       $(BUILD_DIR)/$(BLOCK)/$(CTS_DB)
+grouted:   $(BUILD_DIR)/$(BLOCK)/$(GROUTED_DB)
 route:     $(BUILD_DIR)/$(BLOCK)/$(ROUTE_DB)
 eco:       $(BUILD_DIR)/$(BLOCK)/$(ECO_DB)
 final:     $(BUILD_DIR)/$(BLOCK)/$(FINAL_DB)
@@ -74,7 +76,34 @@ signoff:
 ci:
 	bash .ci/run
 
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+.PHONY: power
+
+# Idle power, clock groups and IR maps of the routed levels in BUILD_DIR,
+# written to BUILD_DIR/power
+power:
+	python3 scripts/power/power_checks.py idle ir --build-dir $(BUILD_DIR)
+
+# ------------------------------------------------------------------
+# Memory BIST
+# ------------------------------------------------------------------
+
+.PHONY: bist_gate
+
+# March C- on the top's final netlist with eight copies of the bank's
+BIST_TOP_NETLIST  ?= $(BUILD_DIR)/sue_engine/6_final.v
+BIST_BANK_NETLIST ?= $(BUILD_DIR)/sue_bank/6_final.v
+
+bist_gate:
+	tclsh tests/bist/run_bist.tcl --netlist $(BIST_TOP_NETLIST) \
+	  --bank-netlist $(BIST_BANK_NETLIST) --build $(BUILD_DIR)/bist
+
 .PHONY: help
 help:
-	@echo "targets: synth floorplan place groute views check_floorplan bank top model bench signoff ci"
+	@echo "targets: synth floorplan place groute views check_floorplan bank top model bench power signoff ci"
+	@echo "         handoff (views of both levels, build/handoff), pins (doc/pins_BLOCK.rst)"
+	@echo "         bist_gate (BIST_TOP_NETLIST, BIST_BANK_NETLIST)"
 	@echo "         BLOCK=sue_bank|sue_engine NUM_CORES=$(NUM_CORES)"

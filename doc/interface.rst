@@ -280,8 +280,8 @@ drain at least 2,048.
 
 ``test_mode`` is high only in scan test, where each reset synchronizer passes
 its raw pin. ``scan_en`` is high in shift and opens every clock gate. There are
-17 chains: chain k below 16 runs through a segment of top flops and then chain
-k mod 2 of bank k / 2, and chain 16 holds the ``reg_clk`` domain.
+17 chains: chain k below 16 runs through chain k mod 2 of bank k / 2 and then
+a segment of top flops, and chain 16 holds the ``reg_clk`` domain.
 
 A BIST run is started by a rising edge of ``mbist_start``, passed through a
 synchronizer on ``clk``. The pin must stay high and low for at least 3 ``clk``

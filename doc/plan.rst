@@ -285,24 +285,26 @@ All 143 signal pins of the bank are on the edge that faces the spine.
 The banks stand in two rows of four on either side of the spine. The lower row
 is placed R0 and the upper row MX, so both pin edges face the spine, and bank
 k+4 sits above bank k. The die follows from the bank size, 8 um channels
-between neighbours in a row (the limit is 10 um) and 6 um at the die edges.
+between neighbours in a row (the limit is 10 um), the spine and 6 um at the
+die edges.
 
 .. code-block:: text
 
-   width   4 x 112 + 3 x 8 + 2 x 6   =  484 um
-   height  2 x 93  + 48    + 2 x 6   =  246 um     aspect 1.97
+   width   4 x 110.1 + 3 x 8.3 + 2 x 6   =  477.4 um
+   height  2 x 93.4  + 56.2    + 2 x 6   =  256.0 um     aspect 1.87
+   area    122,185 um2, against the outline goal of 122,300 um2
 
 The top routes on M1 to M7. M8 and M9 carry power only.
 
 3.3 Spine
 ---------
 
-The spine is about 48 um tall and holds all top logic. Its height is set by
+The spine is 56 um tall and holds all top logic. Its height is set by
 routing, not by cells. The top was estimated at 15,000 instances and about
 1,350 um2 of cells, and has about 38,500 instances and 6,440 um2 at its first
 placement. The estimate undercounted the buffering: the crossbar's 64 two-entry
 slots alone are about 5,500 flops, and the drain FIFO and the ingress buffer
-add about 3,000 more. The cells take about 28% of the spine's 23,200 um2. Only
+add about 3,000 more. The cells take about 25% of the spine's 26,100 um2. Only
 the spine routes horizontally at the top, and every hashed lane must reach all
 four columns, so all 376 broadcast wires cross the middle of the spine, with
 about 160 control wires beside them.
@@ -310,17 +312,20 @@ about 160 control wires beside them.
 The horizontal track budget of the spine is derived in the following table.
 
 =========================  ==========  ==========  ======
-Tracks in 48 um            M4 (48 nm)  M6 (64 nm)  Total
+Tracks in 56 um            M4 (48 nm)  M6 (64 nm)  Total
 =========================  ==========  ==========  ======
-Raw                             1,000         750   1,750
-Usable (about 62%)                620         460   1,080
+Raw                             1,170         875   2,045
+Usable (about 62%)                725         540   1,265
 Needed                                                536
 =========================  ==========  ==========  ======
 
 The usable share allows for the rails' via stacks, the straps and the usual
-routing derate. The 536 wires need about half of the 1,080 usable tracks. A
-24 um spine would give about 540 tracks, too few for the same wires. The
-height is trimmed from the congestion map of the top's global route.
+routing derate. The 536 long wires are not the only load. Each column's
+local wiring uses the same layers, and the middle two columns also carry
+the nets that cross the spine. A 48 um spine (1,080 usable tracks) passed
+global route without overflow, but it used about 70% of M4 and M6 over the
+middle columns against about 42% at the ends, and the detailed router did
+not converge there. At 56 um the die still meets its outline goal.
 
 3.4 Pins
 --------
@@ -333,14 +338,14 @@ Interface           Pins   Edge           Placement
 Ingress             514    south          lanes 2k, 2k+1 under column k, on M7
 Drain               259    south          slot k under column k, on M7
 clk, rst_n          2      south          centre
-Register port       77     west           at the register block, on M4 and M6
-Test                39     west           at the BIST controller, on M4 and M6
+Register port       77     west           at the register block, on M4       
+Test                39     west           at the BIST controller, on M4      
 ==================  =====  =============  ===============================================
 
 The ingress lanes and drain slots cross the lower bank on M7 to the spine.
 About 196 wires cross each 112 um bank, 11% of its 1,750 M7 tracks. The drain
 therefore needs no long horizontal wire, and only the hashed ingress broadcast
-runs along the spine. The 116 west pins need about 22 um of the spine's 48 um
+runs along the spine. The 116 west pins need about 22 um of the spine's 56 um
 edge at four tracks a pin.
 
 
@@ -470,44 +475,69 @@ Every gate is open while its local reset is asserted, so gated state is reset
 too. The macro clock pins are gated with their access enables inside the
 wrappers.
 
-The idle limit is 15% of the standard-cell power at full load, which is
-estimated at 45 to 67 mW, so the limit is 6.8 to 10.1 mW. The clock groups are
-listed in the following table, with the state of each enable at idle. The
-flop counts of the ingress, drain and combiner-entry rows and the gate count
-are taken from synthesis at 24 combiner entries, and the other flop counts are
-the plan's. All power figures are estimates, at about 1.5 uW for each flop
-clocked at 850 MHz and 0.7 V, its share of the leaf wiring included.
+Idle power is the standard-cell power at the typical corner with the clocks
+running and no traffic, over 2,000 cycles of the testbench's idle run after
+start-up. Full load is the same power over 1,500 cycles of the workload run
+(section 9), and the macros are left out of both. The idle limit is 15% of
+the full-load figure, for the bank and for the engine with its eight banks.
+The top's own cells never run without the banks, so their share is given but
+not judged. The figures in the following table come from the power check
+(``make power``) on the bank of run 10 and the routed top of run 7 (first
+pass), in the table of runs.
 
-====================================  =====  ======  ======================  ====  ========
-Group                                 Level  Flops   Enable                  Idle  Idle mW
-====================================  =====  ======  ======================  ====  ========
-Ingress write entries                 top       368  transfer                low   0
-Ingress hold entries                  top       368  transfer                low   0
-Crossbar slots                        top     5,630  slot write              low   0
-Column output registers               top       350  pair sent               low   0
-Drain FIFO and output registers       top     2,820  drain active            low   0
-Counters and BIST results             top       140  increment, BIST end     low   0
-BIST controller and column stages     top       120  BIST active             low   0
-Sequencer, register file, credits     top       420  none                    high  0.63
-Register port and crossing            reg       150  none (250 MHz)          high  0.07
-Pair input register                   bank      350  ``in_valid``            low   0
-Queue pointers and output register    bank      480  queue access            low   0
-Combiner entries                      bank    9,220  entry write             low   0
-Combiner adder                        bank    1,120  stage valid             low   0
-Table pipeline R to W                 bank    3,600  stage valid             low   0
-Drain row register and pointer        bank      640  drain read              low   0
-BIST compare and fail bits            bank      240  ``bist_active``         low   0
-Boundary control, idle, credit        bank      320  none                    high  0.48
-Macro clock pins (40)                 bank           access enable           low   0
-Gate clock pins, trunk (576 gates)    both           running                 high  2.18
-Leakage, up to 35% SLVT               both                                   high  1.30
-Total                                        26,340                                4.66
-====================================  =====  ======  ======================  ====  ========
+=======  =======  ========  ======  =====================================
+Level    Idle mW  Full mW   Idle %  Basis
+=======  =======  ========  ======  =====================================
+Bank        0.37      7.47     4.9  one bank
+Top         3.64     15.86    22.9  the top's own cells, not judged
+Engine      6.58     75.60     8.7  the top plus eight times the bank
+=======  =======  ========  ======  =====================================
 
-The bank rows give the sum over the eight banks. The estimate of 4.7 mW is 7%
-to 10% of the full-load cell power, within the 15% limit. Without gating, the
-same flops would draw about 40 mW at idle. The measured figure comes from the
-idle-power script on the final netlist with the idle run's activity.
+The clock groups of the built design are listed in the following table, with
+the enable of each gate and the state of its clock at idle. The bank rows
+give the sum over the eight banks. A group's clock is high at idle where at
+least half of its flops are clocked, and low where a twentieth or fewer are.
+Each gated group keeps its valid bits, counts and pointers on the free clock,
+so a few of its flops are clocked at idle. The crossbar's slot counts and
+pointers, the event counters, the BIST controller and results, and the banks'
+BIST compare and fail bits have no gate. They draw about 2.1 mW at idle, and
+the engine stays within its limit with them running, so no gate is added.
+
+====================================  =====  ======  ==============  ====  =======
+Group                                 Level  Flops   Enable          Idle  Idle mW
+====================================  =====  ======  ==============  ====  =======
+Ingress write entries                 top       376  transfer        low      0.02
+Ingress hold entries                  top       376  transfer        low      0.01
+Crossbar slot entries                 top     5,504  slot write      low      0.00
+Crossbar slot counts and pointers     top       448  none            high     0.86
+Column output registers               top       344  pair sent       low      0.00
+Drain FIFO and output registers       top     2,898  drain active    low      0.16
+Counters and BIST results             top       304  none            high     0.55
+BIST controller and column stages     top       112  none            high     0.22
+Sequencer, register file, credits     top       223  none            high     0.42
+Register port and crossing            reg        83  none (250 MHz)  high     0.05
+Pair input register                   bank      344  ``in_valid``    low      0.00
+Queue pointers and output register    bank      696  queue access    low      0.00
+Combiner entries                      bank    8,256  entry write     low      0.00
+Combiner adder                        bank    2,880  stage valid     low      0.00
+Table pipeline R to W                 bank    3,536  stage valid     low      0.00
+Drain row register and pointer        bank      664  drain read      low      0.00
+BIST compare and fail bits            bank      192  none            high     0.48
+Boundary control, idle, credit        bank      232  none            high     0.62
+Macro clock pins (40)                 bank           access enable   low      0.00
+Gate clock pins, trunk (576 gates)    both           running         high     2.77
+Leakage                               both                           high     0.44
+Logic outside the clock groups        both                                    0.00
+Total                                        27,468                           6.58
+====================================  =====  ======  ==============  ====  =======
+
+The table is written by the power check from the runs named above, so its
+top rows, trunk, leakage and total, and the top and engine rows of the table
+before it, must be measured again on the final top. The power check fails
+where a row of this table differs from its measurement in its flop count, in
+the state of its clock at idle, or in its idle power by more than 0.01 mW
+plus 5%, and where a figure of the table before it differs by more than its
+rounding plus 5%.
 
 
 5 Power grid
@@ -562,6 +592,12 @@ named load, and the project's own script computes its drop on the same grid.
 The grid is sized to the worse of the two loads in each region. IR maps are
 delivered for both loads and are marked as estimates, because the macro powers
 are given figures rather than characterized ones.
+
+The power check (``make power``) draws the maps of both loads on VDD and VSS
+for the bank, for the top, and for both levels together. The last adds the
+bank's own worst drop to the top's drop at the node of each bank copy, and
+the sum is held to 2.4% at peak. Each map marks its worst drop and names its
+place, the testbench run and window of its load, and its activity file.
 
 
 6 Threshold voltages
@@ -694,7 +730,9 @@ workload        one pair for each bank in every beat, uniformly random indices
                 ``FIGURE updates_per_kcycle``, each at least 8,000
 pipeline        hot indices and back-to-back equal indices at full rate (8,000
                 pairs per 1,000 cycles), evict-then-hit and full-combiner
-                sequences, stride 64 at full rate, enumeration of the mapping
+                sequences, stride 64 at full rate, enumeration of the mapping,
+                the countdown of each combiner entry from 1 to 23, and a last
+                pair queued behind a head that waits on a blocked macro
 random          random traffic with collisions, random back-pressure on both
                 streams, out-of-range indices
 fp32            FP32 special values, order-independent sets checked exactly and
@@ -702,7 +740,8 @@ fp32            FP32 special values, order-independent sets checked exactly and
 commands        every command with traffic running, drain in the cycle after
                 the last accepted beat, clear on drain, long drain back-pressure,
                 TYPE with full queues and combiners, CLEAR with resident pairs,
-                refused commands
+                refused commands, and a FLUSH of 24 entries on distinct rows,
+                which must take exactly 26 cycles more than an empty one
 core_reset      ``rst_n`` alone at its minimum length in mid-traffic, with full
                 combiners, then a drain, and an access in the first cycle after it
 reg_reset       ``reg_rst_n`` alone at its minimum length in each cycle of a
@@ -713,6 +752,14 @@ idle            clock running without traffic, for the idle-power activity
 bist            BIST from the pin in mid-traffic and from the command register,
                 injected faults in each macro, then traffic and a drain
 ==============  ==================================================================
+
+A second build of the bench binds checkers into every clock gate, every
+table macro and the ports of every bank, and runs idle and core_reset. No
+clock gate may pass an edge in the idle window, no bank may write a table
+macro while its idle flag is high, every bank output must hold its reset
+value from the second edge at which the bank's ``rst_n`` is low, and BIST
+fail bits may rise only during a BIST run. Sign-off counts this build for
+mutants, but not at a release.
 
 The bench arms the queue model's collision check once the first reset has
 acted. The BIST run is repeated on the final netlist with the project's own

@@ -44,3 +44,6 @@ over the banks on M7 with a new supply grid; its detailed router was stopped
 in its second pass, and its DRC figure is the marker count after the first.
 Run 10 moves the bank's M5 straps by one track so that none is cut short
 beside the queue macro, and signs off again.
+
+The power check on the bank of run 10 and the top of run 7, which gave the
+specification its clock-group table, is recorded in ``power_check.rst``.

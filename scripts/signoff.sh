@@ -53,9 +53,11 @@ run_step top_signoff  signoff run signoff/sue_engine.toml -j "$SIGNOFF_JOBS"
 run_step scan_bank   tclsh tests/scan/run_scan.tcl sue_bank
 run_step scan_top    tclsh tests/scan/run_scan.tcl sue_engine
 run_step xcheck      tclsh tests/xcheck/run_xcheck.tcl
+run_step bist_gate   tclsh tests/bist/run_bist.tcl --netlist "$BUILD_DIR/sue_engine/6_final.v" \
+                       --bank-netlist "$BUILD_DIR/sue_bank/6_final.v" --build "$BUILD_DIR/bist"
 run_step flat_timing sta -no_init -no_splash -exit scripts/flat_timing.tcl
 run_step physical    openroad -no_init -no_splash -exit scripts/physical_metrics.tcl
-run_step power       python3 scripts/power/power_checks.py idle ir --build "$BUILD_DIR/power"
+run_step power       python3 scripts/power/power_checks.py idle ir --build-dir "$BUILD_DIR"
 
 echo
 printf '%s\n' "${summary[@]}"

@@ -46,9 +46,10 @@ the commit it ran on.
 | SLVT share | at most 35% of cells at each level | bank 5.9%, top 1.4%, 4.7% over all levels (own check) | first_full_pass |
 | Layers | bank M1 to M6, top M1 to M7, M8 and M9 supply only | routed so; bank 0 router markers; top 2,239 after three passes of the router (first pass), 18,911 after one pass and stopped (second pass) | second_pass; first_full_pass |
 | Clock tree | skew and slew within sign-off's limits | bank: clocks 15 of 15 passed, latency 207 ps, skew 32.8 ps, port skew 11.9 ps, clock slew 40.4 ps (sign-off); top flops 463 to 585 ps (SS), 276 to 347 ps (FF), banks' pins 218 to 273 ps (SS) (own check, first pass) | second_pass; first_full_pass |
-| Static IR drop (workload) | bank 0.5%, top 1.9% | bank 0.39% VDD, 0.31% VSS (own check), 0.28% (sign-off, fed at all M6 pins); top 4.2% VDD, 3.0% VSS (own check), 5.58% VDD and 4.21% VSS (sign-off) at the bumps on the first pass's grid, 1.39% VDD in a trial on the second pass's grid (estimate) | second_pass; first_full_pass |
-| Static IR drop (concurrent BIST) | as above | bank 0.27% VDD, 0.31% VSS; top 3.0% VDD, 2.1% VSS (first pass's grid) | second_pass; first_full_pass |
-| Idle power | at most 15% of full-load cell power | bank 4.9%; top with eight banks 8.69% | first_full_pass |
+| Static IR drop (workload) | bank 0.5%, top 1.9%, both levels 2.4% | bank 0.39% VDD, 0.31% VSS (own check), 0.28% (sign-off, fed at all M6 pins); top 4.2% VDD, 3.0% VSS (own check), 5.58% VDD and 4.21% VSS (sign-off) at the bumps on the first pass's grid, 1.39% VDD in a trial on the second pass's grid; both levels 4.60% VDD, 3.33% VSS (own check, first pass's grid); all estimates | second_pass; first_full_pass; power check on runs 10 and 7 |
+| Static IR drop (concurrent BIST) | as above | bank 0.27% VDD, 0.31% VSS; top 3.0% VDD, 2.1% VSS, both levels 3.24% VDD, 2.43% VSS (first pass's grid) | second_pass; first_full_pass; power check on runs 10 and 7 |
+| Memory BIST, March C- on 40 macros | about 2,600 cycles (3.1 us), shown on the final netlist | 2,594 cycles from the accepting edge to `mbist_done` from the pin and the register port, every macro's stuck-at fault reported (first pass's top with the second pass's bank, no delays) | bist_gate, 692538c |
+| Idle power | at most 15% of full-load cell power | bank 4.9%; top with eight banks 8.70% (6.58 of 75.60 mW); the top's own cells 22.9%, not judged | power check on runs 10 and 7 |
 | Line and branch coverage | 90% | bank 100% and 100%; top 100% and 99.5% | sign-off coverage, 70417db |
 | Mutants caught | 26 of 30, 14 of 20 in control | bank 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | signoff --only mutants, 43cc936 |
 
@@ -66,6 +67,7 @@ the commit it ran on.
 | `scripts/` | sign-off sequence, flat timing, physical metrics, power and IR checks (`power/`), floorplan check, run table, combiner trial |
 | `tests/scan/` | scan shift simulation of the final netlists |
 | `tests/xcheck/` | four-state Icarus check of the control outputs after reset |
+| `tests/bist/` | memory BIST simulation of the final netlists |
 | `signoff/` | sign-off configurations, the specification's locked limits, pending misses |
 | `runs/` | run table, run records and pictures |
 
@@ -80,12 +82,15 @@ the Murphi models, and the ASAP7 platform of OpenROAD-flow-scripts in
 ## Building and testing
 
 The landing test is `bash .ci/run`. It runs `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the bank through
-synthesis, floorplan and placement with `scripts/check_floorplan.tcl` (and
-once on a database with a turned macro, where the check must fail), and
-`signoff run --early` on the placed bank. The top's early check needs the
-routed bank's views, which take about an hour, so it is left to `make
-signoff`.
+lock,design,bench,coverage,mutants` at both levels, and the bank through
+synthesis, floorplan and placement with `scripts/check_floorplan.tcl`. The
+check is also run on three bad copies of the placed bank, made by
+`scripts/flip_macro.tcl` (a turned macro), `scripts/cut_supply.tcl` (a
+cell's VDD pin off its net and a macro's VDD pins off the grid) and
+`scripts/move_macro.tcl` (a macro past the core edge, off its grids and
+over its neighbour), and it must fail on each. Last, `signoff run --early`
+is run on the placed bank and on the top's synthesized netlist, where the
+banks have only their RTL ports and no timing arcs.
 
 | Command | Result |
 |---|---|
@@ -95,7 +100,9 @@ signoff`.
 | `make top` | top to GDS, placed against the routed bank's views |
 | `make signoff` | both levels to GDS, then `scripts/signoff.sh` |
 | `make model` | both Murphi models (outside CI, a few minutes) |
+| `make power` | idle power, clock groups and IR maps of the routed levels in `BUILD_DIR`, written to `BUILD_DIR/power` (34 minutes on two threads with the first pass's top) |
 | `tclsh tests/xcheck/run_xcheck.tcl` | four-state check after reset |
+| `make bist_gate` | memory BIST on the final netlists (`BIST_TOP_NETLIST`, `BIST_BANK_NETLIST` name others) |
 
 Stages are redone when the content of their inputs changes, not their dates.
 The flow runs floorplan, placement (with scan stitching and port buffers),
@@ -113,9 +120,10 @@ file, a crash or an unread report.
 |---|---|---|
 | scan shift | `tclsh tests/scan/run_scan.tcl sue_bank` (and `sue_engine`) | every chain of the final netlist shifts a pattern with its length and inversion, in Verilator with cell models written from Liberty |
 | four-state | `tclsh tests/xcheck/run_xcheck.tcl` | control outputs after reset in Icarus |
+| memory BIST | `make bist_gate` | March C- from the pin and the register port on the top's final netlist with eight copies of the bank's, the run length, the table reading zero afterwards, and a stuck-at fault in each of the 40 macros reported as that macro; a run that expects a fault it was not given must fail |
 | flat timing | `sta -no_init -no_splash -exit scripts/flat_timing.tcl` | the top with all eight banks flat, each copy with the bank's SPEF, setup and hold in every mode at the slow and fast corners |
 | physical | `openroad -no_init -no_splash -exit scripts/physical_metrics.tcl` | SLVT share, bank utilization, outlines, channels, clock insertion and skew at both levels |
-| power | `python3 scripts/power/power_checks.py idle ir` | idle against full-load power, the clock-group table, and static IR drop under the workload and the concurrent BIST run, with maps |
+| power | `make power` (`BUILD_DIR` gives the routed levels) | idle against full-load power for the bank, the top and the engine, the specification's clock-group and idle tables, and static IR drop of the bank, the top and both together under the workload and the concurrent BIST run, with maps that mark the worst drop and name their load |
 
 ## Open items
 
@@ -136,7 +144,8 @@ main ones are the following.
   slew). None has been through a sign-off run on a routed top.
 - The ECO stage's repair path has been tried once, on the bank, and was not
   seen to end clean; a round costs about one pass of the detailed router.
-- Idle power is within its limit, but the clock-group table of the
-  specification assumes more gating than the RTL has.
+- The specification's clock-group table now gives the built design's
+  groups, measured on the bank of run 10 and the first pass's top. Its top
+  rows must be measured again on the final top.
 - `make signoff` has not been timed from a clean checkout; the stage and
   check times of each pass are in its run record.
