@@ -26,3 +26,8 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram_256x64 = 3.0
 fakeregfile_64x64 = 2.0
+
+# Outline at RTL freeze: cells and macros at 52% utilization, with the ring
+[[goal]]
+figure = "die_area_um2"
+max = 10700

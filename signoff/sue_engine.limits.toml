@@ -52,3 +52,9 @@ min = 8000
 [[goal]]
 figure = "bench_updates_per_kcycle"
 min = 8000
+
+# Outline at RTL freeze: eight partitions at 52% utilization in two rows of
+# four, 48 um spine, channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 122300
