@@ -54,6 +54,7 @@
   "top": "sue_tb",
   "files": [
    "tb/sue_fault_pkg.sv",
+   "tb/sue_check_pkg.sv",
    "tb/sue_ref_pkg.sv",
    "tb/sue_tb.sv"
   ],

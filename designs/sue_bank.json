@@ -42,6 +42,7 @@
    "rtl/sue_bist.sv",
    "rtl/sue_engine.sv",
    "tb/sue_fault_pkg.sv",
+   "tb/sue_check_pkg.sv",
    "tb/sue_ref_pkg.sv",
    "tb/sue_tb.sv"
   ],

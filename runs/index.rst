@@ -47,3 +47,6 @@ beside the queue macro, and signs off again.
 
 The power check on the bank of run 10 and the top of run 7, which gave the
 specification its clock-group table, is recorded in ``power_check.rst``.
+
+The bench's answers to the mutants that survived it, at both levels, are
+recorded in ``mutant_survivors.rst``.

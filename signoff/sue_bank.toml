@@ -43,6 +43,30 @@ model = ["models/fakeram_256x64.sv"]
 name  = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# ---------------------------------------------------------------- checkers
+# The top's bench with checkers bound into the clock gates, the table macros
+# and the banks' ports. Sign-off keeps binds out of the main bench.
+[[extra_bench]]
+top      = "sue_tb"
+files    = ["rtl/sue_sync.sv",
+            "rtl/sue_reset_sync.sv",
+            "rtl/sue_reset_tree.sv",
+            "rtl/sue_ingress.sv",
+            "rtl/sue_crossbar.sv",
+            "rtl/sue_drain.sv",
+            "rtl/sue_column_control.sv",
+            "rtl/sue_reg_block.sv",
+            "rtl/sue_reg_file.sv",
+            "rtl/sue_sequencer.sv",
+            "rtl/sue_bist.sv",
+            "rtl/sue_engine.sv",
+            "tb/sue_fault_pkg.sv",
+            "tb/sue_check_pkg.sv",
+            "tb/sue_checks.sv",
+            "tb/sue_ref_pkg.sv",
+            "tb/sue_tb.sv"]
+plusargs = ["+test=idle", "+test=core_reset"]
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }

@@ -113,6 +113,8 @@ module sue_tb;
   longint cycle;
 
   function automatic void finish_run();
+    error_count += sue_check_pkg::failures;
+    sue_check_pkg::failures = 0;
     if (reset_transfers > 0) note($sformatf("%0d ingress beats taken at the first edge of a core reset", reset_transfers));
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) $display("BENCH PASS");
@@ -896,6 +898,107 @@ module sue_tb;
     $display("FLUSH of one row: at most %0d cycles more than an empty FLUSH (%0d cycles)", longest, empty_closure);
   endtask
 
+  // Countdown of each combiner entry in turn. Slots below the one under test are filled
+  // with rows of macro 3, the rest with rows of macros 0 to 2, and one of these (G) sits
+  // next to it. Each bank then takes six pairs back to back: macro 3, the twin of G,
+  // macro 3, G, G and one more. The first three evict slot 0 in turn, so that the twin's
+  // row is in stage D when the second G finds the first one busy. That G is allocated in
+  // the slot under test, because macro 3 is blocked by the write in stage A2. It must count
+  // down before the last pair can evict it, or its read overtakes the twin's write and the
+  // twin's update is lost. Slot 0 takes the evictions and is not tested.
+  task automatic countdown_slots();
+    logic [31:0] index [LANE_COUNT];
+    logic [31:0] value [LANE_COUNT];
+    logic [13:0] stream [6][LANE_COUNT];
+    for (int slot = 1; slot < COMBINER_SIZE; slot++) begin
+      int partner;
+      partner = (slot == 1) ? 2 : slot - 1;
+
+      // fill
+      for (int i = 0; i < COMBINER_SIZE; i++) begin
+        for (int k = 0; k < LANE_COUNT; k++) begin
+          if (i < slot && i != partner) index[k] = {18'd0, index_at[k][4 * i + 3][0]};
+          else index[k] = {18'd0, index_at[k][4 * (32 + i) + i % 3][0]};
+          value[k] = 32'(16 * slot + i);
+        end
+        push_beat(index, value);
+      end
+      wait_ingress_empty();
+
+      // six pairs back to back
+      for (int k = 0; k < LANE_COUNT; k++) begin
+        stream[0][k] = index_at[k][4 * 64 + 3][0];
+        stream[1][k] = index_at[k][4 * (32 + partner) + partner % 3][1];
+        stream[2][k] = index_at[k][4 * 65 + 3][0];
+        stream[3][k] = index_at[k][4 * (32 + partner) + partner % 3][0];
+        stream[4][k] = stream[3][k];
+        stream[5][k] = index_at[k][4 * 66][0];
+      end
+      for (int t = 0; t < 6; t++) begin
+        for (int k = 0; k < LANE_COUNT; k++) begin
+          index[k] = {18'd0, stream[t][k]};
+          value[k] = 32'(256 * slot + t + 1);
+        end
+        push_beat(index, value);
+      end
+      wait_ingress_empty();
+      run_flush();
+    end
+  endtask
+
+  // Last pair behind a stalled head. Every bank's combiner is filled with rows of macro 3,
+  // then takes six more back to back. The first four evict one entry each, so macro 3 is
+  // blocked by the write in stage A2 for the next four cycles and the fifth waits in the
+  // head register. The sixth is stored in the queue while the head waits, and nothing
+  // follows it, so the queue must keep running on its own stored pair.
+  task automatic stalled_head_last_pair();
+    logic [31:0] index [LANE_COUNT];
+    logic [31:0] value [LANE_COUNT];
+    for (int t = 0; t < COMBINER_SIZE + 6; t++) begin
+      for (int k = 0; k < LANE_COUNT; k++) begin
+        index[k] = {18'd0, index_at[k][4 * (128 + t) + 3][0]};
+        value[k] = 32'(t + 1);
+      end
+      push_beat(index, value);
+    end
+    wait_ingress_empty();
+    run_flush();
+  endtask
+
+  // FLUSH rate. Every bank's combiner holds entries on distinct rows with their macros in
+  // turn, so that some entry is eligible in every cycle and the flush evicts one a cycle.
+  // The bank is busy until the last of these is written, and an empty FLUSH waits for the
+  // settling time instead. The difference is exactly COMBINER_SIZE + 2 cycles. A shorter
+  // FLUSH has reopened ingress before its last write.
+  task automatic flush_rate();
+    logic [31:0] index [LANE_COUNT];
+    logic [31:0] value [LANE_COUNT];
+    longint empty_closure;
+    run_flush();
+    run_flush();
+    empty_closure = last_closure;
+    for (int i = 0; i < COMBINER_SIZE; i++) begin
+      for (int k = 0; k < LANE_COUNT; k++) begin
+        index[k] = {18'd0, index_at[k][4 * (160 + i) + i % 4][1]};
+        value[k] = small_value();
+      end
+      push_beat(index, value);
+    end
+    wait_ingress_empty();
+    wait_cycles(16);
+    run_flush();
+    $display("FLUSH of %0d entries on distinct rows: %0d cycles more than an empty FLUSH",
+             COMBINER_SIZE, last_closure - empty_closure);
+    if (last_closure - empty_closure > COMBINER_SIZE + 2) begin
+      fail($sformatf("FLUSH of %0d entries on distinct rows took %0d cycles more than an empty one, over one entry a cycle",
+                     COMBINER_SIZE, last_closure - empty_closure));
+    end
+    if (last_closure - empty_closure < COMBINER_SIZE + 2) begin
+      fail($sformatf("FLUSH of %0d entries on distinct rows took %0d cycles more than an empty one, too few to write them all",
+                     COMBINER_SIZE, last_closure - empty_closure));
+    end
+  endtask
+
   // Writes a command while a backlog still streams in. Beats not taken when reg_ack rises
   // are withdrawn. Ingress is closed by then, so none of them was accepted.
   task automatic command_in_backlog(input bit [BANK_COUNT-1:0] banks, input int beats_per_bank,
@@ -1626,9 +1729,14 @@ module sue_tb;
     reg_read(REG_HITS, hits);
     if (64'(hits) > expect_accepted) fail($sformatf("HITS %0d exceeds %0d accepted pairs", hits, expect_accepted));
 
+    // directed combiner cases, INT32
+    run_type_simple(1'b0);
+    countdown_slots();
+    stalled_head_last_pair();
+    run_drain(1'b0);
+
     // Twin halves in flight, INT32. Each stream starts from empty combiners with its own
     // seed, so that it repeats exactly.
-    run_type_simple(1'b0);
     random_state = 64'd831068972;
     push_twin_stress(1200, 0, 30, 8, 1'b1, 1'b0);
     wait_ingress_empty();
@@ -1989,6 +2097,7 @@ module sue_tb;
     run_clear();
     twin_flushes();
     flush_time();
+    flush_rate();
     push_row_zero_burst(2);
     wait_ingress_empty();
     run_drain(1'b0);
@@ -2434,12 +2543,18 @@ module sue_tb;
     wait_cycles(64);
     start_ns = $realtime;
     $display("FIGURE idle_start_ns %0.3f", start_ns);
+    sue_check_pkg::idle_window = 1'b1;
     for (int n = 0; n < 2000; n++) begin
       @(slot_done);
       if (!ing_ready || drn_valid || mbist_done || reg_ack) begin
         fail("outputs moved while the engine was idle");
         break;
       end
+    end
+    sue_check_pkg::idle_window = 1'b0;
+    if (sue_check_pkg::idle_pulses > 0) begin
+      fail($sformatf("%0d clock gate edges while idle, the first at %s", sue_check_pkg::idle_pulses,
+                     sue_check_pkg::idle_first_gate));
     end
     $display("FIGURE idle_end_ns %0.3f", $realtime);
     $display("idle window: 2,000 cycles from %0.3f ns", start_ns);

@@ -51,7 +51,7 @@ the commit it ran on.
 | Memory BIST, March C- on 40 macros | about 2,600 cycles (3.1 us), shown on the final netlist | 2,594 cycles from the accepting edge to `mbist_done` from the pin and the register port, every macro's stuck-at fault reported (first pass's top with the second pass's bank, no delays) | bist_gate, 692538c |
 | Idle power | at most 15% of full-load cell power | bank 4.9%; top with eight banks 8.70% (6.58 of 75.60 mW); the top's own cells 22.9%, not judged | power check on runs 10 and 7 |
 | Line and branch coverage | 90% | bank 100% and 100%; top 100% and 99.5% | sign-off coverage, 70417db |
-| Mutants caught | 26 of 30, 14 of 20 in control | bank 28 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | signoff --only mutants, 43cc936 |
+| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20, with the checker build of the bench (bank 28 and 19, top 27 and 20 without it) | signoff --only mutants; mutant_survivors |
 
 ## Layout of the repository
 
