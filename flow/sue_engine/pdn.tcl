@@ -13,11 +13,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------
 
 # Rails and M5/M6 straps serve the spine's rows. M7 runs up the spine and
-# the channels, and M8 and M9 carry supply only, under the bumps.
+# the channels, and M8 and M9 carry supply only, under the bumps. Each M5
+# strap takes a via stack down to every rail of its net, and at a 5.4 um
+# pitch the first routed top had 303 M3 spacing markers beside those
+# stacks, so the M5 straps stand 10.8 um apart.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64  -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 2.0
