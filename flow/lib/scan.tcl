@@ -101,28 +101,36 @@ proc scan_port_net {block name} {
 }
 
 # Moves an output port onto the chain's last net. The tie cell that held
-# the port low in the RTL goes once nothing else uses it.
+# the port low in the RTL goes once nothing else uses it. A net that stays
+# in use, such as a bank's scan output that now feeds a top segment, is
+# renamed: under the port's name it would be written to the netlist as a
+# second driver of the port.
 proc scan_drive_port {block name net} {
     set port [$block findBTerm $name]
     set old [$port getNet]
     if {$old eq $net} return
     if {$old ne "NULL"} {
         $port disconnect
-        scan_drop_if_idle $old
+        if {![scan_drop_if_idle $old] && [scan_plain_name $old] eq $name} {
+            $old rename "[string map {\[ _ \] {}} $name]_chain"
+        }
     }
     $port connect $net
 }
 
+# Removes a net that only drivers are left on, and returns 1 if it did.
 proc scan_drop_if_idle {net} {
     set drivers {}
     foreach pin [$net getITerms] {
         if {[$pin getIoType] eq "OUTPUT"} {
             lappend drivers $pin
         } else {
-            return
+            return 0
         }
     }
-    if {[llength [$net getBTerms]]} return
+    if {[llength [$net getBTerms]]} {
+        return 0
+    }
     foreach pin $drivers {
         set inst [$pin getInst]
         $pin disconnect
@@ -139,6 +147,7 @@ proc scan_drop_if_idle {net} {
         }
     }
     odb::dbNet_destroy $net
+    return 1
 }
 
 # ---------------------------------------------------------------- clocks
