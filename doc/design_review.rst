@@ -121,3 +121,67 @@ that covers it.
      - serious
      - ``ing_ready``, ``drn_valid`` and ``drn_last`` are masked with the core reset synchronizer's output, so they close as ``rst_n`` is asserted.
      - core_reset, reg_reset
+
+The review of the second pass's layout found the items in the following
+table (P1 to P10). Each gives the run or test that covers it, and whether it
+is closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Finding
+     - Status
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The top's detailed router did not converge (2,239 markers after three passes in the first pass, 18,911 after one in the second) and took 30 to 45 minutes a pass.
+     - open
+     - Markers sorted by type, layer and place: four in five over the middle two columns, led by M2 end-of-line rules and M3 spacing beside the M2-to-M5 via stacks. Placement density 0.36, a 56 um spine, global-route adjustments of 0.45 on M2 and 0.35 on M3, and M5 straps at 10.8 um. Per-column placement was tried at global route and rejected.
+     - third_pass.rst (runs 11 and 12), ``scripts/drc_markers.py``
+   * - P2
+     - The top's pending rows had no routed top of the second pass to be judged on.
+     - open
+     - Judged on the routed top of run 12 where a check ran; each remaining row gives its figure and cause.
+     - third_pass.rst, ``signoff/pending``
+   * - P3
+     - The ingress lane clock-gate enables had about 360 ps after ``ing_valid`` because the gates are clocked about 200 ps before their flops.
+     - open
+     - Measured on run 11: the gate is clocked 149 ps before the mean register arrival, under a tree of two buffer levels. The path is no longer the tightest (+63 ps at the clock tree over both corners). The tree was not changed.
+     - third_pass.rst
+   * - P4
+     - Flat timing with the eight banks had not been run on a routed top of the second pass.
+     - open
+     - Runs on the routed top of the third pass once it signs off.
+     - ``scripts/flat_timing.tcl``
+   * - P5
+     - The project's own checks (scan shift, four-state, physical metrics, IR and idle power) had not been run on a routed top of the second pass.
+     - open
+     - The power and BIST scripts were reworked and run on the first pass's top; the rest waits for a routed top.
+     - power_check.rst, bist_gate.rst
+   * - P6
+     - The specification's clock-group table assumed more gating than the RTL has.
+     - closed
+     - The table gives the built design's groups and measured figures, and the power check fails where they differ.
+     - power_check.rst
+   * - P7
+     - The ECO stage had not been seen to end clean.
+     - open
+     - A forced round on the bank repaired on extracted parasitics (one threshold swap, one hold buffer) and rerouted. The router kept about 260 markers, which its own check finds on the signed-off routed bank read back from its database before any change.
+     - third_pass.rst
+   * - P8
+     - Surviving mutants were argued, not tested.
+     - closed except top 27
+     - Directed cases and a second bench with bound checkers; bank 30 of 30, top 29 of 30 caught.
+     - mutant_survivors.rst
+   * - P9
+     - CI did not check the top early, synthesis reran on dates, and the floorplan check was not seen to fail on a supply or macro fault.
+     - closed
+     - Top early sign-off on the synthesized netlist, synthesis by content, two more bad inputs.
+     - ``.ci/run``
+   * - P10
+     - The bank's placement crowds its logic against the pin edge.
+     - open
+     - The bank was not rebuilt, since no other item needed it.
+     - second_pass.rst

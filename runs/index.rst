@@ -26,6 +26,8 @@ Run  Level  Commit   Stage reached  WNS ps  TNS ps   Hold    Overflow  DRC    Ar
 8    bank   4a94351  GDS, sign-off  +58.6   0        +11.8   0         0      2,406           second_pass.rst
 9    top    af0be03  global route   +20.6   0        +5.1    0         18,911 7,346           second_pass.rst
 10   bank   895b90e  GDS, sign-off  +90.7   0        +7.7    0         0      2,409           second_pass.rst
+11   top    7194a5f  route stopped  +45.2   0        +5.4    0         14,553 7,390           third_pass.rst
+12   top    4426187  GDS, sign-off  +66.5   0        +1.5    0         1,480  7,385           third_pass.rst
 ===  =====  =======  =============  ======  =======  ======  ========  =====  ==============  ===================
 
 Run 1 gives the bank at 8, 16 and 24 combiner entries. Runs 2 and 3 read WNS
@@ -50,3 +52,10 @@ specification its clock-group table, is recorded in ``power_check.rst``.
 
 The bench's answers to the mutants that survived it, at both levels, are
 recorded in ``mutant_survivors.rst``.
+
+Runs 11 and 12 are the third pass at the top, against the bank of run 10.
+Run 11 spreads the spine's logic over a 56 um spine with new global-route
+adjustments; its router was stopped in its second pass, and its figures are
+those of global route with the marker count after the router's first pass.
+Run 12 also halves the spine's M5 straps and lets the router run two
+passes; its figures are the final report's, on extracted parasitics.

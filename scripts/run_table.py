@@ -14,7 +14,7 @@ import sys
 
 # The global-route trial (groute) is left out: it runs before the clock
 # tree, apart from the chain that reaches GDS.
-STAGES = ["floorplan", "place", "cts", "route", "eco", "final"]
+STAGES = ["floorplan", "place", "cts", "route", "droute", "eco", "final"]
 BLOCKS = ["sue_bank", "sue_engine"]
 COLUMNS = [
     ("Block", None),

@@ -9,20 +9,18 @@ top level, `sue_engine`, whose shared logic sits in a horizontal spine, and
 one hardened partition, `sue_bank`, placed eight times with five SRAM macros
 each (40 in all).
 
-![Top level after detailed routing in the first pass (run 7): eight banks around the spine](runs/pictures/sue_engine_routed.png)
+![Top level after detailed routing in the third pass (run 12, 1,480 router markers left): eight banks around the spine](runs/pictures/sue_engine_routed.png)
 
 ![Bank after detailed routing in the second pass (run 10): four table macros at the sides, the queue macro at the pin edge](runs/pictures/sue_bank_routed.png)
 
 The design is **not signed off**. The bank signs off: its whole sign-off run
 on its routed GDS gives SIGNOFF PASS (`runs/second_pass.rst`). The top does
-not. Its last routed database is that of the first pass
-(`runs/first_full_pass.rst`), whose whole sign-off run failed in
-electrical, slack, clocks, routing, drc, lvs, ir, equiv and rtl. The second
-pass routes the top's buses over the banks on M7, stitches the banks' scan
-chains first and rebuilds the supply grid, and reads +20.6 ps of setup at
-global route, but its detailed routing was stopped in its second pass, so
-no top of the second pass has been signed off. Each miss stands in
-`signoff/pending`.
+not. Its third pass (`runs/third_pass.rst`) spreads the spine's logic,
+raises the spine to 56 um, keeps M2 and M3 freer at global route and halves
+the M5 straps, and its routed top (run 12) reads +66.5 ps of setup and
++1.5 ps of hold on extracted parasitics, but the detailed router left 1,480
+markers after the two passes that the flow allows it (1 hour 27 minutes on
+14 threads). Each miss stands in `signoff/pending`.
 
 The RTL is frozen at commit cfaeefd. A later change to `rtl/` needs a reason
 from a report, a review finding or a failing test, given in its commit.
@@ -34,19 +32,19 @@ the commit it ran on.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, WNS >= 0 | bank +90.7 ps (sign-off, all modes); top -71.6 ps, TNS -628 ps, at the drain outputs (first pass, flow's final report), +20.6 ps at global route (second pass) | second_pass, 895b90e (bank), af0be03 (top, global route); first_full_pass, 70417db (top, routed) |
-| Hold at FF and SS, 8 ps uncertainty | >= 0 | bank +7.7 ps (sign-off); top -5.3 ps at FF and -2.9 ps at SS, TNS -7.4 ps (first pass), +5.1 ps at FF at global route (second pass) | second_pass; first_full_pass |
-| Flat timing, top with eight banks | setup and hold >= 0 in every mode and corner | setup -72.9 ps (drain, SS), hold -2.4 ps (SS) and -1.2 ps (FF) at one endpoint; shift met | first_full_pass |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, WNS >= 0 | bank +90.7 ps (sign-off, all modes); top +64.4 ps (sign-off on the routed top of run 12, whose routing is unfinished) | second_pass, 895b90e (bank); third_pass, 4426187 (top) |
+| Hold at FF and SS, 8 ps uncertainty | >= 0 | bank +7.7 ps (sign-off); top +1.5 ps at FF, +28.2 ps at SS (sign-off, run 12) | second_pass; third_pass |
+| Flat timing, top with eight banks | setup and hold >= 0 in every mode and corner | setup +65.2 ps (SS), hold +1.5 ps (FF) in every mode, but the check fails on 32 partly annotated drivers from the doubled scan_out nets (run 12) | third_pass |
 | Register clock | 4,000 ps, asynchronous | +1,990.8 ps at SS | first_full_pass |
 | Throughput, sustained workload | 8,000 pairs and 8,000 updates per 1,000 cycles | 8,000 and 8,000 | sign-off bench, 70417db |
 | Bank utilization | 52% (band 50 to 58%) | 54.1% after the clock tree and hold buffers (sign-off) | second_pass |
-| Die outline | about 2:1, 484 x 246 um planned | 477.4 x 247.9 um (1.93:1), own check | first_full_pass |
+| Die outline | about 2:1; at most 122,300 um2 (goal) | 477.4 x 256.0 um (1.87:1), 122,185 um2 with a 56 um spine (sign-off, run 12) | third_pass |
 | Channels between partitions | at most 10 um | 8.3 um, own check | first_full_pass |
-| Instances, without fill and taps | bank about 26,000, top about 15,000 (estimates) | bank 17,215 (sign-off); top 52,359 with 12,079 hold buffers (first pass), 46,475 with 3,896 after the clock tree (second pass) | second_pass; first_full_pass |
+| Instances, without fill and taps | bank about 26,000, top about 15,000 (estimates) | bank 17,215 (sign-off); top 45,314 placed cells with 4,372 hold buffers (sign-off, run 12) | second_pass; third_pass |
 | SLVT share | at most 35% of cells at each level | bank 5.9%, top 1.4%, 4.7% over all levels (own check) | first_full_pass |
-| Layers | bank M1 to M6, top M1 to M7, M8 and M9 supply only | routed so; bank 0 router markers; top 2,239 after three passes of the router (first pass), 18,911 after one pass and stopped (second pass) | second_pass; first_full_pass |
-| Clock tree | skew and slew within sign-off's limits | bank: clocks 15 of 15 passed, latency 207 ps, skew 32.8 ps, port skew 11.9 ps, clock slew 40.4 ps (sign-off); top flops 463 to 585 ps (SS), 276 to 347 ps (FF), banks' pins 218 to 273 ps (SS) (own check, first pass) | second_pass; first_full_pass |
-| Static IR drop (workload) | bank 0.5%, top 1.9%, both levels 2.4% | bank 0.39% VDD, 0.31% VSS (own check), 0.28% (sign-off, fed at all M6 pins); top 4.2% VDD, 3.0% VSS (own check), 5.58% VDD and 4.21% VSS (sign-off) at the bumps on the first pass's grid, 1.39% VDD in a trial on the second pass's grid; both levels 4.60% VDD, 3.33% VSS (own check, first pass's grid); all estimates | second_pass; first_full_pass; power check on runs 10 and 7 |
+| Layers | bank M1 to M6, top M1 to M7, M8 and M9 supply only | routed so; bank 0 router markers; top 1,480 after the router's two passes (run 12), 2,239 after three (first pass) | second_pass; third_pass |
+| Clock tree | skew and slew within sign-off's limits | bank: clocks 15 of 15 passed, latency 207 ps, skew 32.8 ps, port skew 11.9 ps, clock slew 40.4 ps (sign-off); top: latency 485 ps, port skew 61.7 ps against 58.8 ps at 15 of 911 port registers (the ingress write registers early), clock slew 60.8 ps against 60 ps at one pin (sign-off, run 12) | second_pass; third_pass |
+| Static IR drop (workload) | bank 0.5%, top 1.9%, both levels 2.4% | bank 0.39% VDD, 0.31% VSS (own check), 0.28% (sign-off, fed at all M6 pins); top 0.60% (4.2 mV) at the bumps (sign-off, run 12; 5.58% in the first pass); own check of the top and of both levels on run 12 in third_pass; all estimates | second_pass; third_pass; power check on runs 10 and 7 |
 | Static IR drop (concurrent BIST) | as above | bank 0.27% VDD, 0.31% VSS; top 3.0% VDD, 2.1% VSS, both levels 3.24% VDD, 2.43% VSS (first pass's grid) | second_pass; first_full_pass; power check on runs 10 and 7 |
 | Memory BIST, March C- on 40 macros | about 2,600 cycles (3.1 us), shown on the final netlist | 2,594 cycles from the accepting edge to `mbist_done` from the pin and the register port, every macro's stuck-at fault reported (first pass's top with the second pass's bank, no delays) | bist_gate, 692538c |
 | Idle power | at most 15% of full-load cell power | bank 4.9%; top with eight banks 8.70% (6.58 of 75.60 mW); the top's own cells 22.9%, not judged | power check on runs 10 and 7 |
@@ -128,20 +126,20 @@ file, a crash or an unread report.
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure, and the run records
-`runs/first_full_pass.rst` and `runs/second_pass.rst` give the causes. The
+`runs/first_full_pass.rst`, `runs/second_pass.rst` and `runs/third_pass.rst` give the causes. The
 main ones are the following.
 
-- The top's detailed routing does not finish. Its router takes about 45
-  minutes a pass over the spine on 14 threads and leaves some 19,000
-  markers after its first pass, although global route finds the spine
-  lightly used. The second pass was stopped in the router's second pass,
-  so the top of the first pass (2,239 markers after three passes) is still
-  the last routed top.
-- The second pass's fixes at the top are judged only up to global route:
-  buses over the banks on M7 (setup +20.6 ps, from -64.1 ps), the supply
-  grid (1.39% in a trial, from 5.58%), bank chains first in each scan chain
-  (for the equivalence and RTL checks) and smaller clock leaves (for clock
-  slew). None has been through a sign-off run on a routed top.
+- The top's detailed routing does not finish. The third pass spread the
+  spine's logic over a 56 um spine and halved the M5 straps, which cut the
+  router's markers to 1,480 after two passes (1 hour 27 minutes on 14
+  threads), still mostly over the middle two columns. Sign-off of that top
+  passes slack, electrical, IR, equivalence, RTL and levels; routing, LVS
+  shorts, clock port skew and slew remain open.
+- The top's written netlist drives the 16 scan_out ports twice (a bank's
+  scan-out net kept the port's name when stitching moved the port). It
+  fails the structure check, the scan shift simulation and flat timing's
+  annotation. The stitcher is fixed (commit 49e7b40) but the top has not
+  been rebuilt with it.
 - The ECO stage's repair path has been tried once, on the bank, and was not
   seen to end clean; a round costs about one pass of the detailed router.
 - The specification's clock-group table now gives the built design's
