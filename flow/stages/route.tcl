@@ -56,10 +56,8 @@ report_corners
 save_stage 5_1_groute.odb
 
 # ------------------------------------------------------------------
-# Routing use and pictures
+# Pictures and routing use
 # ------------------------------------------------------------------
-
-report_rows_routing_use [file join $report_dir routing_use]
 
 set picture_dir [file join $build_dir pictures]
 file mkdir $picture_dir
@@ -72,3 +70,5 @@ if {[info exists spine_picture] && $spine_picture} {
   save_congestion_picture [file join $picture_dir ${block_name}_route_spine_congestion.png] $spine_area
   save_layout_picture [file join $picture_dir ${block_name}_route_spine_layout.png] $spine_area 0.1
 }
+
+report_rows_routing_use [file join $report_dir routing_use]
