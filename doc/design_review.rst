@@ -143,23 +143,23 @@ is closed.
    * - P2
      - The top's pending rows had no routed top of the second pass to be judged on.
      - open
-     - Judged on the routed top of run 12 where a check ran; each remaining row gives its figure and cause.
+     - Sign-off of the routed top of run 12 (every check but drc) passes slack, electrical, IR (0.60%), equivalence, RTL and levels, and those rows are gone. Routing, LVS shorts, drc and clock port skew and slew stay, with a new structure row for doubled scan_out nets.
      - third_pass.rst, ``signoff/pending``
    * - P3
      - The ingress lane clock-gate enables had about 360 ps after ``ing_valid`` because the gates are clocked about 200 ps before their flops.
      - open
-     - Measured on run 11: the gate is clocked 149 ps before the mean register arrival, under a tree of two buffer levels. The path is no longer the tightest (+63 ps at the clock tree over both corners). The tree was not changed.
+     - Measured on runs 11 and 12: the gate is clocked about 150 to 215 ps before the reference register, with three buffer levels below it and delay buffers above it. The path is no longer the tightest (+63 ps at the clock tree over both corners, met after routing). The tree was not changed, and the same early ingress registers set the top's port skew (61.7 ps against 58.8 ps).
      - third_pass.rst
    * - P4
      - Flat timing with the eight banks had not been run on a routed top of the second pass.
      - open
-     - Runs on the routed top of the third pass once it signs off.
-     - ``scripts/flat_timing.tcl``
+     - Run on the routed top of run 12: setup +65.2 ps and hold +1.5 ps in every mode and corner, but 32 drivers are only partly annotated because of the doubled scan_out nets (P2), so the check fails.
+     - third_pass.rst, ``scripts/flat_timing.tcl``
    * - P5
      - The project's own checks (scan shift, four-state, physical metrics, IR and idle power) had not been run on a routed top of the second pass.
      - open
-     - The power and BIST scripts were reworked and run on the first pass's top; the rest waits for a routed top.
-     - power_check.rst, bist_gate.rst
+     - On run 12: physical metrics and the netlist BIST pass, the scan shift fails on chains 0 to 15 (the doubled scan_out nets), and the power check's results are in third_pass.rst.
+     - third_pass.rst, power_check.rst, bist_gate.rst
    * - P6
      - The specification's clock-group table assumed more gating than the RTL has.
      - closed

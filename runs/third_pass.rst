@@ -279,3 +279,27 @@ BIST, netlist  pass      48 BIST runs on 40 macros, 2,594 cycles a run, faults r
 scan shift     fail      chains 0 to 15 mismatch (the doubled scan_out nets above)
 flat timing    fail      32 partly annotated drivers (the same); no setup or hold miss
 =============  ========  ==================================================================
+
+7 ECO on the bank
+-----------------
+
+The top of run 12 had nothing to repair, so the ECO stage's repair path was
+tried on the bank of run 10, in a scratch folder with margins forced above
+its slack (setup 95 ps, hold 10 ps) on 3 threads. The repair on extracted
+parasitics swapped one cell's threshold and added one hold buffer. The
+router's first pass over the routed database then took 23 minutes and left
+280 markers, and its next passes 264 and 262, all M1 and M2 spacing. The
+filler placement after the repair matched the routed database's (27,496 of
+27,502 fillers in the same place), and the router's own check
+(``drt::check_drc``) on the signed-off routed bank, read back from its
+database with no change, finds 265 markers of the same kinds, which its
+routing run had not reported and sign-off's deck passes. The router cannot
+clear markers that it sees in wiring it did not draw in that session.
+
+The ECO stage now runs that check before its repair and after its routing,
+routes for at most four passes (``eco_droute_iterations``), and fails only
+on markers that were not there before it. A second forced round on the
+bank with this stage found 265 markers before the repair; it was still in
+the router's third pass when this record was written, so the stage has not
+yet been seen to end, and it has not been seen to fail on a round that adds
+a marker.

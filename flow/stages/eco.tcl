@@ -13,7 +13,7 @@ foreach corner {slow fast} {
 }
 
 # A block without margins of its own is repaired to zero slack.
-foreach {name value} {eco_setup_margin 0 eco_hold_margin 0} {
+foreach {name value} {eco_setup_margin 0 eco_hold_margin 0 eco_droute_iterations 3} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -36,8 +36,38 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# The router's own check finds markers in a routed database read back
+# from disk that its routing run did not report, and which sign-off's
+# deck passes (265 on the signed-off bank). They never clear, so a round
+# passes when its routing adds no marker to those found before it.
+proc router_markers {report} {
+  drt::check_drc_cmd $report 0 0 0 0 ""
+  set markers {}
+  set type ""
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^violation type: (.+)$} $line -> type]} {
+      continue
+    }
+    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)\s+on Layer (\S+)} \
+           $line -> x0 y0 x1 y1 layer] && $type ne ""} {
+      lappend markers [list $type $layer $x0 $y0 $x1 $y1]
+      set type ""
+      continue
+    }
+    if {[string trim $line] ne "" && ![regexp {^\s*srcs:} $line]} {
+      close $stream
+      error "$report: unparsed line: $line"
+    }
+  }
+  close $stream
+  return $markers
+}
+
 set changed {}
 if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
+  set markers_before [router_markers [file join $report_dir eco_drc_before.rpt]]
+  write_metric router_markers_before [llength $markers_before]
   remove_fillers
   global_route_over_blocks {global_route -start_incremental -allow_congestion}
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
@@ -96,9 +126,21 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
   global_connect
   check_placement
   detailed_route -output_drc [file join $report_dir eco_drc.rpt] \
-    -droute_end_iter $droute_iterations -verbose 1
+    -droute_end_iter $eco_droute_iterations -verbose 1
   write_metric eco_nets [dict size $dirty]
-  write_metric router_violations [detailed_route_num_drvs]
+
+  set markers_after [router_markers [file join $report_dir eco_drc_after.rpt]]
+  set new_markers 0
+  foreach marker $markers_after {
+    if {$marker ni $markers_before} {
+      incr new_markers
+    }
+  }
+  write_metric router_markers_after [llength $markers_after]
+  write_metric router_violations $new_markers
+  if {$new_markers > 0} {
+    error "the ECO's routing left $new_markers markers that were not there before it"
+  }
 }
 write_metric eco_cells [llength $changed]
 

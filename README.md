@@ -140,8 +140,11 @@ main ones are the following.
   fails the structure check, the scan shift simulation and flat timing's
   annotation. The stitcher is fixed (commit 49e7b40) but the top has not
   been rebuilt with it.
-- The ECO stage's repair path has been tried once, on the bank, and was not
-  seen to end clean; a round costs about one pass of the detailed router.
+- The ECO stage's repair path has not been seen to end clean. On the bank,
+  the router keeps about 265 markers that its own check finds in any routed
+  database read back from disk, and which sign-off's deck passes; the stage
+  now fails only on markers that its round adds, which is not yet seen to
+  end. A round costs about one pass of the detailed router.
 - The specification's clock-group table now gives the built design's
   groups, measured on the bank of run 10 and the first pass's top. Its top
   rows must be measured again on the final top.
