@@ -278,7 +278,19 @@ physical       pass      every limit met (SLVT share, utilization, outline, chan
 BIST, netlist  pass      48 BIST runs on 40 macros, 2,594 cycles a run, faults reported
 scan shift     fail      chains 0 to 15 mismatch (the doubled scan_out nets above)
 flat timing    fail      32 partly annotated drivers (the same); no setup or hold miss
+IR, workload   pass      top 1.12% VDD, 1.08% VSS against 1.9%; both levels 1.51% VDD
+                         (1.89% at 1.25 times peak) against 2.4%; estimates
+IR, BIST       pass      top 0.79% VDD, 0.76% VSS; both levels 1.06% VDD, 1.07% VSS
+idle power     pass      engine 6.74 mW of 76.0 mW (8.86%), bank 4.93%
+clock groups   fail      one row differs: crossbar slot counts and pointers 0.919 mW
+                         against the table's 0.86 mW, measured on run 7
 =============  ========  ==================================================================
+
+The power check ran as ``make power`` on run 12 and the bank of run 10, with
+the bench's idle (2,000 cycles from 109.1 ns), workload (1,500 cycles from
+724.1 ns) and BIST runs on the routed netlists, in 50 minutes on 2 threads.
+The worst drop of both levels together stands at the lower-left bank's
+node, ``pictures/sue_engine_run12_ir_workload_vdd_combined.png``.
 
 7 ECO on the bank
 -----------------
