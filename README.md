@@ -46,7 +46,7 @@ the commit it ran on.
 | Clock tree | skew and slew within sign-off's limits | bank: clocks 15 of 15 passed, latency 207 ps, skew 32.8 ps, port skew 11.9 ps, clock slew 40.4 ps (sign-off); top: latency 485 ps, port skew 61.7 ps against 58.8 ps at 15 of 911 port registers (the ingress write registers early), clock slew 60.8 ps against 60 ps at one pin (sign-off, run 12) | second_pass; third_pass |
 | Static IR drop (workload) | bank 0.5%, top 1.9%, both levels 2.4% | bank 0.39% VDD, 0.31% VSS (own check), 0.28% (sign-off, fed at all M6 pins); top 1.12% VDD, 1.08% VSS (own check), 0.60% (sign-off); both levels 1.51% VDD, 1.40% VSS, 1.89% at 1.25 times peak (own check); all estimates | second_pass; third_pass (run 12) |
 | Static IR drop (concurrent BIST) | as above | bank 0.27% VDD, 0.31% VSS; top 0.79% VDD, 0.76% VSS; both levels 1.06% VDD, 1.07% VSS | second_pass; third_pass (run 12) |
-| Memory BIST, March C- on 40 macros | about 2,600 cycles (3.1 us), shown on the final netlist | 2,594 cycles from the accepting edge to `mbist_done` from the pin and the register port, every macro's stuck-at fault reported (first pass's top with the second pass's bank, no delays) | bist_gate, 692538c |
+| Memory BIST, March C- on 40 macros | about 2,600 cycles (3.1 us), shown on the final netlist | 2,594 cycles from the accepting edge to `mbist_done` from the pin and the register port, every macro's stuck-at fault reported (routed top of run 12 with the bank of run 10, no delays) | bist_gate; third_pass |
 | Idle power | at most 15% of full-load cell power | bank 4.93%; top with eight banks 8.86% (6.74 of 76.0 mW); the top's own cells 23.3%, not judged | third_pass (run 12) |
 | Line and branch coverage | 90% | bank 100% and 100%; top 100% and 99.5% | sign-off coverage, 70417db |
 | Mutants caught | 26 of 30, 14 of 20 in control | bank 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20, with the checker build of the bench (bank 28 and 19, top 27 and 20 without it) | signoff --only mutants; mutant_survivors |
