@@ -16,7 +16,9 @@ stage with the flow's commands in scratch build folders on 7 threads. Run 11
 is ``make top NUM_CORES=12`` on commit 7194a5f, with the bank's views and
 GDS of run 10 given to make as up to date (``-o``). Run 12 ran the same
 stages by hand, with the commands of the flow's make rules, on the flow of
-commit 4426187: 4 threads up to global route and 14 for detailed routing.
+commit 4426187: 4 threads up to global route, 14 for detailed routing and
+12 after it. Its build folder was then copied into ``build/sue_engine`` for
+sign-off and the project's own checks.
 
 2 Markers of the earlier routes
 -------------------------------
@@ -315,3 +317,17 @@ bank with this stage found 265 markers before the repair; it was still in
 the router's third pass when this record was written, so the stage has not
 yet been seen to end, and it has not been seen to fail on a round that adds
 a marker.
+
+8 Not checked and next
+----------------------
+
+The deck (drc) was not run on run 12, and its bench, coverage and mutants
+ran only in CI's function checks. The top has not been rebuilt with the
+stitcher's fix, so structure, scan shift and flat timing stand failed on
+run 12's netlist. The ECO stage's new comparison has not been seen to end
+or to fail. The top's route still leaves 1,480 markers: the next steps are
+more router passes on run 12's database, which the router resumes from,
+and less wire over the middle two columns, where both routes left most of
+their markers. The ingress lanes' clock gates and registers, which sit
+early in the tree, set the top's port skew miss and were not changed.
+
