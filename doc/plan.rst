@@ -482,15 +482,15 @@ start-up. Full load is the same power over 1,500 cycles of the workload run
 the full-load figure, for the bank and for the engine with its eight banks.
 The top's own cells never run without the banks, so their share is given but
 not judged. The figures in the following table come from the power check
-(``make power``) on the bank of run 10 and the routed top of run 7 (first
+(``make power``) on the bank of run 10 and the routed top of run 12 (third
 pass), in the table of runs.
 
 =======  =======  ========  ======  =====================================
 Level    Idle mW  Full mW   Idle %  Basis
 =======  =======  ========  ======  =====================================
 Bank        0.37      7.47     4.9  one bank
-Top         3.64     15.86    22.9  the top's own cells, not judged
-Engine      6.58     75.60     8.7  the top plus eight times the bank
+Top         3.79     16.29    23.3  the top's own cells, not judged
+Engine      6.74     76.03     8.9  the top plus eight times the bank
 =======  =======  ========  ======  =====================================
 
 The clock groups of the built design are listed in the following table, with
@@ -507,14 +507,14 @@ the engine stays within its limit with them running, so no gate is added.
 Group                                 Level  Flops   Enable          Idle  Idle mW
 ====================================  =====  ======  ==============  ====  =======
 Ingress write entries                 top       376  transfer        low      0.02
-Ingress hold entries                  top       376  transfer        low      0.01
+Ingress hold entries                  top       376  transfer        low      0.02
 Crossbar slot entries                 top     5,504  slot write      low      0.00
-Crossbar slot counts and pointers     top       448  none            high     0.86
+Crossbar slot counts and pointers     top       448  none            high     0.92
 Column output registers               top       344  pair sent       low      0.00
-Drain FIFO and output registers       top     2,898  drain active    low      0.16
-Counters and BIST results             top       304  none            high     0.55
+Drain FIFO and output registers       top     2,898  drain active    low      0.18
+Counters and BIST results             top       304  none            high     0.58
 BIST controller and column stages     top       112  none            high     0.22
-Sequencer, register file, credits     top       223  none            high     0.42
+Sequencer, register file, credits     top       223  none            high     0.44
 Register port and crossing            reg        83  none (250 MHz)  high     0.05
 Pair input register                   bank      344  ``in_valid``    low      0.00
 Queue pointers and output register    bank      696  queue access    low      0.00
@@ -525,15 +525,15 @@ Drain row register and pointer        bank      664  drain read      low      0.
 BIST compare and fail bits            bank      192  none            high     0.48
 Boundary control, idle, credit        bank      232  none            high     0.62
 Macro clock pins (40)                 bank           access enable   low      0.00
-Gate clock pins, trunk (576 gates)    both           running         high     2.77
-Leakage                               both                           high     0.44
+Gate clock pins, trunk (576 gates)    both           running         high     2.79
+Leakage                               both                           high     0.43
 Logic outside the clock groups        both                                    0.00
-Total                                        27,468                           6.58
+Total                                        27,468                           6.73
 ====================================  =====  ======  ==============  ====  =======
 
 The table is written by the power check from the runs named above, so its
 top rows, trunk, leakage and total, and the top and engine rows of the table
-before it, must be measured again on the final top. The power check fails
+before it, must be measured again on the released top. The power check fails
 where a row of this table differs from its measurement in its flop count, in
 the state of its clock at idle, or in its idle power by more than 0.01 mW
 plus 5%, and where a figure of the table before it differs by more than its

@@ -285,7 +285,8 @@ IR, workload   pass      top 1.12% VDD, 1.08% VSS against 1.9%; both levels 1.51
 IR, BIST       pass      top 0.79% VDD, 0.76% VSS; both levels 1.06% VDD, 1.07% VSS
 idle power     pass      engine 6.74 mW of 76.0 mW (8.86%), bank 4.93%
 clock groups   fail      one row differs: crossbar slot counts and pointers 0.919 mW
-                         against the table's 0.86 mW, measured on run 7
+                         against the table's 0.86 mW, measured on run 7 (the
+                         specification's tables now give run 12's figures; not rerun)
 =============  ========  ==================================================================
 
 The power check ran as ``make power`` on run 12 and the bank of run 10, with

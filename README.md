@@ -145,9 +145,9 @@ main ones are the following.
   database read back from disk, and which sign-off's deck passes; the stage
   now fails only on markers that its round adds, which is not yet seen to
   end. A round costs about one pass of the detailed router.
-- The specification's clock-group table gives the built design's groups,
-  measured on the bank of run 10 and the first pass's top. On the top of
-  run 12 one row (crossbar slot counts) reads 0.919 mW against 0.86 mW, so
-  the check fails until the table is measured again on the final top.
+- The specification's clock-group table gives the built design's groups.
+  On the top of run 12 one row measured on the first pass (crossbar slot
+  counts, 0.86 mW) read 0.919 mW and failed the check; the tables now give
+  run 12's measurement, and the check has not been run again on them.
 - `make signoff` has not been timed from a clean checkout; the stage and
   check times of each pass are in its run record.
