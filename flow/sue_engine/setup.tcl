@@ -97,10 +97,12 @@ set groute_layer_adjustments {M2 0.45 M3 0.35 M4 0.20 M5 0.20 M6 0.20 M7 0.20}
 set groute_over_masters     {sue_bank}
 set repair_slew_margin      20
 set spine_picture           1
-# The value is the index of the router's last pass. Each pass of the top
-# takes 30 to 45 minutes on 14 threads, so the router stops after its
-# second and the markers that remain are read and listed.
-set droute_iterations       1
+# The value is the index of the router's last pass; the router ends
+# earlier when no marker is left. Run 12 stopped after its second pass
+# (13,193 markers after the first, 1,480 after the second, 1 h 27 min on
+# 14 threads); from the fourth pass on, the router rips up only the
+# wiring around its markers.
+set droute_iterations       24
 # Fill goes in every threshold flavour, since a filler must match the
 # implant of the cells beside it.
 set fill_cells {}
