@@ -112,6 +112,36 @@ The idle run now catches mutant 23, so neither replacement is drawn, and
 mutant 32 would survive if it were. The bank's own draw leaves the bank
 boundary in place, so the same changes are caught there.
 
+A checker bound into ``sue_engine`` itself was tried for mutant 27. It
+watched the top's nets to the bank pins (``column_rst_n``, ``bank_bist_fail``
+and the other bank outputs) with the same two rules, and took a BIST run to
+last from the controller's start until ``mbist_done`` rises, as the interface
+specification defines it (section 7). A bind that finds no such nets connects
+undriven wires and would pass, so the checker also required every column
+reset to be high once ``rst_n`` had been high for five edges. The idle and
+core_reset runs passed with it on the RTL, as did bist and bist_fault. In a
+scratch copy of the RTL with mutant 27 made in bank 4 alone, and bank 4 given
+its own module name so that the bank monitor did not bind to it, both runs
+failed on the new checker::
+
+   error: check: top: bank 4: BIST fail bits 10000 rose outside a BIST run (34.692 ns)
+
+Sign-off's mutant build cannot carry it. The flattened netlist that sign-off
+simulates names only the top's ports, the clock gate and macro instances and
+the crossbar's memories. No net of the top keeps its name, so the checker's
+nets were undriven, and the run with no mutant failed in
+``signoff run signoff/sue_engine.toml --only lock,design,bench,mutants -j 1``::
+
+   ERROR mutants      0 of 1 items passed, 536 s
+           error run: with no mutant on, run test=idle of sue_tb does not pass on the RTL as Yosys reads it: BENCH FAIL: 2102 errors in test idle, after: error: check: top: column resets 0000 low with rst_n high for 5 edges (34.692 ns)
+
+The checker was taken out again. Mutant 27 changes only ungated flops between
+bank 4's compare and the BIST controller, so no port, clock gate or macro pin
+of the flattened top shows it, and it stays a miss at the top. Read from the
+RTL, it reaches no port either, because every run clears the bank's fail bits
+at its start and captures them before the clear at its end. No proof of this
+was run.
+
 4 Results
 ---------
 
@@ -127,6 +157,10 @@ bank   control     19 of 20        20 of 20        19 of 20 (98 misses)
 top    all         27 of 30        29 of 30        27 of 30 (23, 27, 28 miss)
 top    control     18 of 20        20 of 20        20 of 20
 =====  ==========  ==============  ==============  ==========================
+
+The sign-off run with the top checker stopped at the run with no mutant, so
+no mutant was run and it gave no count. The table holds the counts of the runs in
+section 1, in which mutant 27 is the top's only survivor of the checker build.
 
 Bank mutant 98 and top mutant 23 hold a combiner entry's clock gate open, as 2
 and 21 do. Sign-off proved them equivalent in the first runs and drew others
