@@ -143,10 +143,15 @@ CELL_LEFS        = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_
 MACRO_LEFS_sue_bank   = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 MACRO_LEFS_sue_engine = $(BUILD_DIR)/sue_bank/views/sue_bank.lef
 
-$(BUILD_DIR)/%/klayout.lyt: $(KLAYOUT_TEMPLATE)
+# The technology file is written again on every run, since its paths
+# follow where the build folder stands, and replaced only when it differs.
+# A stale one from another folder left the top's GDS with the banks as
+# dummy macros, the upper row one bank height out of place.
+$(BUILD_DIR)/%/klayout.lyt: $(KLAYOUT_TEMPLATE) FORCE
 	@mkdir -p $(@D)
-	python3 $(FLOW_UTILS)/generate_klayout_tech.py --template $< --output $@ \
+	python3 $(FLOW_UTILS)/generate_klayout_tech.py --template $< --output $@.new \
 	  --reference-dir $(@D) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_$*)
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "changed: $@"; fi
 
 # $(call stream_gds,block,partition GDS)
 define stream_gds
@@ -156,6 +161,8 @@ define stream_gds
 	  -rd out_file=$(BUILD_DIR)/$(1)/6_final.partial.gds \
 	  -rd tech_file=$(BUILD_DIR)/$(1)/klayout.lyt \
 	  -r $(FLOW_UTILS)/def2stream.py 2>&1 | tee $(BUILD_DIR)/$(1)/logs/gds.log
+	@if grep -q "Macro not found in LEF" $(BUILD_DIR)/$(1)/logs/gds.log; then \
+	  echo "error: the DEF names a macro that no LEF of the technology file gives"; exit 1; fi
 	mv -f $(BUILD_DIR)/$(1)/6_final.partial.gds $(BUILD_DIR)/$(1)/6_final.gds
 endef
 
