@@ -64,6 +64,18 @@ endef
 # congestion map.
 GUI_SESSION = QT_QPA_PLATFORM=offscreen
 
+# A level's own ECO steps, flow/BLOCK/eco/*.tcl, run after the timing ECO
+# on 5_eco.odb, each in a session of its own. They are kept out of the
+# level's other stamps, so that a new step reruns only the ECO and after.
+eco_steps = $(sort $(wildcard flow/$(1)/eco/*.tcl))
+
+# $(call run_eco_step,block,script)
+define run_eco_step
+	@mkdir -p $(BUILD_DIR)/$(1)/logs
+	cd $(CURDIR) && BLOCK=$(1) STAGE=eco_$(basename $(notdir $(2))) $(OPENROAD) -no_init -no_splash -exit \
+	  $(2) 2>&1 | tee $(BUILD_DIR)/$(1)/logs/eco_$(basename $(notdir $(2))).log
+endef
+
 # ------------------------------------------------------------------
 # Rules for one block
 # ------------------------------------------------------------------
@@ -108,11 +120,14 @@ $(BUILD_DIR)/$(1)/$(ROUTE_DB): $(BUILD_DIR)/$(1)/stamps/droute
 	$$(call run_stage,$(1),droute,droute.tcl)
 
 $(BUILD_DIR)/$(1)/stamps/eco: $(BUILD_DIR)/$(1)/$(ROUTE_DB) FORCE
-	$$(call write_stamp,$(BUILD_DIR)/$(1)/stamps/droute flow/stages/extract.tcl $(call stamp_inputs,$(1),eco.tcl))
+	$$(call write_stamp,$(BUILD_DIR)/$(1)/stamps/droute flow/stages/extract.tcl $(call stamp_inputs,$(1),eco.tcl) \
+	  $(call eco_steps,$(1)))
 
 $(BUILD_DIR)/$(1)/$(ECO_DB): $(BUILD_DIR)/$(1)/stamps/eco
 	$$(call run_stage,$(1),extract,extract.tcl)
 	$$(call run_stage,$(1),eco,eco.tcl)
+	$(foreach step,$(call eco_steps,$(1)),
+	$$(call run_eco_step,$(1),$(step)))
 
 $(BUILD_DIR)/$(1)/stamps/final: $(BUILD_DIR)/$(1)/$(ECO_DB) FORCE
 	$$(call write_stamp,$(BUILD_DIR)/$(1)/stamps/eco $(call stamp_inputs,$(1),final.tcl))
