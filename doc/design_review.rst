@@ -137,9 +137,9 @@ is closed.
      - Covered by
    * - P1
      - The top's detailed router did not converge (2,239 markers after three passes in the first pass, 18,911 after one in the second) and took 30 to 45 minutes a pass.
-     - open
-     - Markers sorted by type, layer and place: four in five over the middle two columns, led by M2 end-of-line rules and M3 spacing beside the M2-to-M5 via stacks. Placement density 0.36, a 56 um spine, global-route adjustments of 0.45 on M2 and 0.35 on M3, and M5 straps at 10.8 um. Per-column placement was tried at global route and rejected.
-     - third_pass.rst (runs 11 and 12), ``scripts/drc_markers.py``
+     - closed
+     - Markers sorted by type, layer and place: four in five over the middle two columns. Placement density 0.36, a 56 um spine, global-route adjustments of 0.45 on M2 and 0.35 on M3, and M5 straps at 10.8 um (third pass). With the router let run to the end, run 14 routed to 0 markers in four passes and a short fifth, 1 hour 54 minutes for the route stage on 14 threads. Per-column placement was tried at global route and rejected.
+     - third_pass.rst (runs 11 and 12), fourth_pass.rst (run 14), ``scripts/drc_markers.py``
    * - P2
      - The top's pending rows had no routed top of the second pass to be judged on.
      - open
@@ -147,24 +147,24 @@ is closed.
      - third_pass.rst, ``signoff/pending``
    * - P3
      - The ingress lane clock-gate enables had about 360 ps after ``ing_valid`` because the gates are clocked about 200 ps before their flops.
-     - open
-     - Measured on runs 11 and 12: the gate is clocked about 150 to 215 ps before the reference register, with three buffer levels below it and delay buffers above it. The path is no longer the tightest (+63 ps at the clock tree over both corners, met after routing). The tree was not changed, and the same early ingress registers set the top's port skew (61.7 ps against 58.8 ps).
-     - third_pass.rst
+     - closed
+     - A step after the tree (``flow/sue_engine/cts.tcl``) balances the lanes' write gates: an early gate gets a buffer ahead of its clock pin, a late one takes its clock one level up. The lanes' register means span 22 ps in place of 87 ps at global route, and every enable is met (84.2 ps at least, 78.3 ps in run 12). Sign-off's port skew check passes on run 14.
+     - fourth_pass.rst, ``scripts/lane_clocks.tcl``
    * - P4
      - Flat timing with the eight banks had not been run on a routed top of the second pass.
-     - open
-     - Run on the routed top of run 12: setup +65.2 ps and hold +1.5 ps in every mode and corner, but 32 drivers are only partly annotated because of the doubled scan_out nets (P2), so the check fails.
-     - third_pass.rst, ``scripts/flat_timing.tcl``
+     - closed
+     - Run on the routed top of run 14: every mode and corner meets setup and hold with the eight banks flat.
+     - fourth_pass.rst, ``scripts/flat_timing.tcl``
    * - P5
      - The project's own checks (scan shift, four-state, physical metrics, IR and idle power) had not been run on a routed top of the second pass.
-     - open
-     - On run 12: physical metrics and the netlist BIST pass, the scan shift fails on chains 0 to 15 (the doubled scan_out nets), and the power check's results are in third_pass.rst.
-     - third_pass.rst, power_check.rst, bist_gate.rst
+     - closed
+     - On run 14: scan shift through all 17 chains, the four-state check, physical metrics, the netlist BIST, IR at peak and under BIST (both levels 1.51% VDD, 1.89% at 1.25 times peak) and idle power (8.86%) pass.
+     - fourth_pass.rst, power_check.rst, bist_gate.rst
    * - P6
      - The specification's clock-group table assumed more gating than the RTL has.
      - closed
-     - The table gives the built design's groups and measured figures, and the power check fails where they differ.
-     - power_check.rst
+     - The table gives the built design's groups and measured figures. The power check on run 14 passes it, every row within its tolerance.
+     - power_check.rst, fourth_pass.rst
    * - P7
      - The ECO stage had not been seen to end clean.
      - open
@@ -173,7 +173,7 @@ is closed.
    * - P8
      - Surviving mutants were argued, not tested.
      - closed except top 27
-     - Directed cases and a second bench with bound checkers; bank 30 of 30, top 29 of 30 caught.
+     - Directed cases and a second bench with bound checkers; bank 30 of 30, top 29 of 30 caught. A checker bound into the top catches mutant 27 on the RTL, but sign-off's flattened mutant netlist keeps none of its nets, so 27 stays a listed miss.
      - mutant_survivors.rst
    * - P9
      - CI did not check the top early, synthesis reran on dates, and the floorplan check was not seen to fail on a supply or macro fault.

@@ -28,6 +28,8 @@ Run  Level  Commit   Stage reached  WNS ps  TNS ps   Hold    Overflow  DRC    Ar
 10   bank   895b90e  GDS, sign-off  +90.7   0        +7.7    0         0      2,409           second_pass.rst
 11   top    7194a5f  route stopped  +45.2   0        +5.4    0         14,553 7,390           third_pass.rst
 12   top    4426187  GDS, sign-off  +66.5   0        +1.5    0         1,480  7,385           third_pass.rst
+13   bank   5b4c045  GDS, sign-off  +90.7   0        +7.7    0         0      2,409           fourth_pass.rst
+14   top    d5c5baf  GDS, sign-off  +54.0   0        +2.2    0         0      7,387           fourth_pass.rst
 ===  =====  =======  =============  ======  =======  ======  ========  =====  ==============  ===================
 
 Run 1 gives the bank at 8, 16 and 24 combiner entries. Runs 2 and 3 read WNS
@@ -59,3 +61,9 @@ adjustments; its router was stopped in its second pass, and its figures are
 those of global route with the marker count after the router's first pass.
 Run 12 also halves the spine's M5 straps and lets the router run two
 passes; its figures are the final report's, on extracted parasitics.
+
+Runs 13 and 14 are the fourth pass, built by make from the checkout. Run 13
+is the bank on the flow of commit 5b4c045, with run 10's figures. Run 14 is
+the top with the lanes' clock branches balanced after the tree and the
+router let run to the end; its ECO steps and GDS came from later commits of
+the flow, and its figures are the final report's.

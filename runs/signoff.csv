@@ -17,7 +17,7 @@ sue_bank,power_mw,22.401
 sue_bank,setup_slack_ns,0.090688
 sue_bank,synth_cells,15888
 sue_bank,timed_endpoints,14091
-sue_bank,wire_length_um,1.2547e+05
+sue_bank,wire_length_um,125470
 sue_engine,bench_cycles,4703
 sue_engine,bench_idle_end_ns,2461.07
 sue_engine,bench_idle_start_ns,109.074
@@ -25,16 +25,16 @@ sue_engine,bench_pairs_per_kcycle,8000
 sue_engine,bench_updates_per_kcycle,8000
 sue_engine,bench_workload_end_ns,2488.12
 sue_engine,bench_workload_start_ns,724.122
-sue_engine,cell_area_um2,7320.25
+sue_engine,cell_area_um2,7321.8
 sue_engine,core_area_um2,113033
 sue_engine,die_area_um2,122185
 sue_engine,excepted_endpoints,1478
 sue_engine,exceptions,14
-sue_engine,hold_slack_ns,0.001547
+sue_engine,hold_slack_ns,0.002185
 sue_engine,max_delays_ns,1.176
 sue_engine,period_ns,1.176
-sue_engine,power_mw,12.8934
-sue_engine,setup_slack_ns,0.064414
+sue_engine,power_mw,192.099
+sue_engine,setup_slack_ns,0.060578
 sue_engine,synth_cells,35676
 sue_engine,timed_endpoints,67090
-sue_engine,wire_length_um,558830
+sue_engine,wire_length_um,558940
