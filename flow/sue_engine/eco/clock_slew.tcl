@@ -45,9 +45,12 @@ set_parasitics
 constrain_built_tree
 read_spef [file join $build_dir 5_route.spef]
 set_routing_resources
-if {![info exists eco_droute_iterations]} {
-  set eco_droute_iterations 3
-}
+# The router's own check finds markers in any routed database read back
+# from disk, which sign-off's routing check and deck pass (about 600 in
+# the first 40% of the top's first pass here, 265 on the signed-off bank)
+# and which its later passes do not clear. One pass routes the changed
+# nets; sign-off judges the result.
+set clock_eco_droute_iterations 0
 
 # ------------------------------------------------------------------
 # Leaves over the limit
@@ -145,7 +148,7 @@ if {[llength $resized]} {
   global_connect
   check_placement
   detailed_route -output_drc [file join $report_dir clock_eco_drc.rpt] \
-    -droute_end_iter $eco_droute_iterations -verbose 1
+    -droute_end_iter $clock_eco_droute_iterations -verbose 1
   write_metric router_violations [detailed_route_num_drvs]
 }
 
