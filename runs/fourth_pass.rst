@@ -203,3 +203,64 @@ hold gate's leaf, whose eleven registers span 131 um, at up to 63.5 ps.
 Moving that leaf's buffer to the middle of its loads at the tree had not
 brought it under the limit, while lane 7's write leaf, run 12's only miss,
 came down to 50.5 ps.
+
+7 Clock ECO
+-----------
+
+The top's ECO stage gained a step of its own,
+``flow/sue_engine/eco/clock_slew.tcl``, which runs after the timing ECO on
+the routed database. It reads the top at the typical corner alone on the
+extracted parasitics, and gives each leaf whose worst register clock pin
+reads over 55 ps the smallest of BUFx12, BUFx16f and BUFx24 that brings it
+under, or the strongest. The resized cells are legalized with every other
+cell locked, and only the nets on cells that changed or moved lose their
+wires and are routed again. Three drivers were resized and six nets
+rerouted.
+
+===========================================  =========  ========  ========  =========
+Leaf net                                     Before     After     Driver    Now
+===========================================  =========  ========  ========  =========
+``clknet_leaf_84_clk_regs``                  65.8 ps    58.1 ps   BUFx8     BUFx24
+``clknet_2_2_0_u_ingress.g_lane[0].hold_clk``  63.5 ps    58.9 ps   BUFx12    BUFx24
+``clknet_leaf_71_clk_regs``                  57.2 ps    50.2 ps   BUFx8     BUFx12
+===========================================  =========  ========  ========  =========
+
+The figures are the step's own, at TT on the routed parasitics before the
+nets were rerouted. The first try of the step let the router run up to
+four passes. About 40% into its first pass over the top it had reported
+598 markers, in wiring that the step had not touched, as the router does
+over any routed database read back from disk (265 on the signed-off bank,
+third pass). Its later passes do not clear them, so the step was stopped
+and now routes in one pass. That pass took 38 minutes on 14 threads and
+reported 1,183 markers, and the step 41 minutes in all. The final report
+then gave setup +59.5 ps at SS (before the step +54.0 ps, since the
+stronger drivers clock their registers earlier) and hold +2.2 ps at FF.
+
+Sign-off of the patched top (``-j 12``) passed structure, slack,
+electrical, equiv, crossings, bench, coverage, gatesim, power and rtl, but
+its lvs check found five shorts, three of them on the rerouted clock nets::
+
+   fail shorts: 5 shorts: _14336_ to _15310_ to _15773_ to _15902_, _03934_ to _24069_ to _24551_ to
+   bank_out_row[72], _28594_ to clknet_3_5_0_clk_regs to clknet_leaf_84_clk_regs to
+   u_drain.g_column[3].g_place[1].u_gate.enable, _33540_ to clknet_0_u_ingress.g_lane[0].hold_clk to
+   clknet_leaf_48_clk, clknet_3_7_0_clk_regs to net11193 to net11337 to net12180
+
+The router's log of the pass gives 42 shorts among its markers (20 on M2,
+5 on M3, 15 on M4, 2 on M5), so not all that it reported was of the kind
+it finds in unchanged wiring. The run was stopped there, the step was
+taken out of the flow (it stands in commits e5beb20 and da5fcb6), and
+``make top`` laid run 14's database of section 6 again: its netlist and
+DEF are byte for byte those that sign-off judged there. A step that
+resizes on the routed top needs more router passes than one, which at
+about 35 minutes a pass over the whole top did not fit this pass.
+
+The ECO on the top that the review asked for, a repair on extracted
+parasitics with only the changed nets rerouted and no marker after, is
+therefore not yet shown: the timing ECO had nothing to repair on run 14,
+and this step left shorts. The forced round of the timing
+ECO on the bank was started again on run 13 with margins above its slack
+(setup 95 ps, hold 10 ps) on 2 threads. It repaired as in the third pass
+(one threshold swap, one hold buffer) and found 265 markers before its
+routing, then was stopped by a memory guard 36 minutes into its router's
+second pass, when the top's sign-off and power check needed the memory.
+It has still not been seen to end.
