@@ -142,9 +142,9 @@ is closed.
      - third_pass.rst (runs 11 and 12), fourth_pass.rst (run 14), ``scripts/drc_markers.py``
    * - P2
      - The top's pending rows had no routed top of the second pass to be judged on.
-     - open
-     - Sign-off of the routed top of run 12 (every check but drc) passes slack, electrical, IR (0.60%), equivalence, RTL and levels, and those rows are gone. Routing, LVS shorts, drc and clock port skew and slew stay, with a new structure row for doubled scan_out nets.
-     - third_pass.rst, ``signoff/pending``
+     - open (clock slew)
+     - A whole sign-off run on the routed top of run 14 passes routing, drc, lvs, electrical, slack (setup +60.6 ps, hold +2.2 ps), port skew (43.1 ps), equivalence, RTL, IR (1.20%) and levels, and those rows are gone. Clock slew stays: 7 pins over 60 ps at TT (65.8 ps), on two wide leaf nets.
+     - fourth_pass.rst, ``signoff/pending``
    * - P3
      - The ingress lane clock-gate enables had about 360 ps after ``ing_valid`` because the gates are clocked about 200 ps before their flops.
      - closed
@@ -168,8 +168,8 @@ is closed.
    * - P7
      - The ECO stage had not been seen to end clean.
      - open
-     - A forced round on the bank repaired on extracted parasitics (one threshold swap, one hold buffer) and rerouted. The router kept about 260 markers, which its own check finds on the signed-off routed bank read back from its database before any change.
-     - third_pass.rst
+     - The timing ECO had nothing to repair on run 14. A step that resized three clock leaf drivers on the routed top, with only the changed nets rerouted, left five shorts after one router pass and was taken out. The forced round on the bank was stopped in its router's second pass by a memory guard.
+     - third_pass.rst, fourth_pass.rst
    * - P8
      - Surviving mutants were argued, not tested.
      - closed except top 27

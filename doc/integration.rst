@@ -50,7 +50,8 @@ Each timing model carries the level's own clock tree in its arcs, and gives
 the tree's insertion delay as its clock-tree path. The slice's tree must
 therefore reach the engine's ``clk`` pin early by that delay, as the top's
 tree does for each bank. The bank's register latency was 207 ps at sign-off
-in run 10. The engine's comes from the release build.
+in run 10. The engine's register latency on run 14 was 464.5 to 563.7 ps at
+SS (mean 518.3 ps), and the release build gives the figure that holds.
 
 2.2 Resets
 ----------
@@ -128,8 +129,9 @@ Every signal pin of both levels is listed, with its direction, edge, layer,
 position and order along its edge, in the generated tables *sue_bank pins*
 and *sue_engine pins*, which ``make pins BLOCK=<level>`` writes from the
 level's final database with ``scripts/pin_table.tcl``. The bank's table is
-read from the final database of run 10. The engine's table is added from
-the release build. The placement rules are summarized in the following
+read from the final database of run 10, the engine's from that of run 14,
+which is not signed off (its clock slew is open). Pins are placed at the
+floorplan, so the release build gives the same tables. The placement rules are summarized in the following
 table.
 
 =======  =====  =====  ========================================================

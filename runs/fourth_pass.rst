@@ -264,3 +264,50 @@ ECO on the bank was started again on run 13 with margins above its slack
 routing, then was stopped by a memory guard 36 minutes into its router's
 second pass, when the top's sign-off and power check needed the memory.
 It has still not been seen to end.
+
+8 Own checks
+------------
+
+The project's own checks of ``scripts/signoff.sh`` ran one by one on run
+14 (section 6's database) and the bank of run 13, beside the top's
+sign-off, in place of one run of the script, whose two sign-off runs would
+have repeated those of sections 1 and 6. Every one passed.
+
+=============  ========  ==================================================================
+Check          Verdict   Reading
+=============  ========  ==================================================================
+scan shift     pass      bank 2 chains, 2,100 flops; top 17 chains with the banks'
+                         segments, 27,461 flops, 3 runs each
+four-state     pass      control outputs after reset
+physical       pass      SLVT bank 6.0%, top 1.3%, 4.8% over all levels; bank 54.1%;
+                         channels 8.3 um; top clk insertion 464.5 to 563.7 ps at SS
+flat timing    pass      func and mbist setup +61.1 ps (SS), hold +2.2 ps (FF); shift
+                         +107.7 ps and +2.2 ps; no unannotated or partial net
+BIST, netlist  pass      48 BIST runs on 40 macros, 2,594 cycles from the accepting edge
+                         to ``mbist_done`` in every run, every macro's fault reported
+IR, workload   pass      top 1.12% VDD, 1.08% VSS; both levels 1.51% VDD, 1.40% VSS
+                         (1.89% at 1.25 times peak); estimates
+IR, BIST       pass      top 0.79% VDD, 0.76% VSS; both levels 1.06% VDD, 1.07% VSS
+idle power     pass      bank 4.93%, engine 8.86% (6.74 of 76.0 mW)
+clock groups   pass      every row of the specification's table within its tolerance
+                         (crossbar slot counts and pointers 0.920 mW against 0.92 mW)
+=============  ========  ==================================================================
+
+The power check (``make power``) took 41 minutes on two threads with the
+bench's idle window (2,000 cycles from 109.1 ns), workload window (1,500
+cycles from 724.1 ns) and BIST run. The bank of run 13 signed off again in
+a whole run (SIGNOFF PASS, 29 checks, 54 minutes on two jobs), with setup
++90.7 ps and hold +7.7 ps.
+
+9 Not checked and next
+----------------------
+
+Clock slew at the top is the one item of sign-off that run 14 misses. The
+next attempt should keep the ECO step's resizing and give its router the
+passes it needs, with the router's markers judged against those of the
+unchanged database, or build the tree with the two wide leaves split.
+``scripts/signoff.sh`` and ``make signoff`` were not run as one
+invocation, and ``make signoff`` has not been timed from a clean checkout.
+The forced timing ECO round on the bank has not been seen to end. Top
+mutant 27 survives sign-off's mutant check. The bank was not rebuilt to
+spread its placement.

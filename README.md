@@ -9,18 +9,18 @@ top level, `sue_engine`, whose shared logic sits in a horizontal spine, and
 one hardened partition, `sue_bank`, placed eight times with five SRAM macros
 each (40 in all).
 
-![Top level after detailed routing in the third pass (run 12, 1,480 router markers left): eight banks around the spine](runs/pictures/sue_engine_routed.png)
+![Top level of run 14 after detailed routing: eight banks around the spine, 0 router markers](runs/pictures/sue_engine_routed.png)
 
-![Bank after detailed routing in the second pass (run 10): four table macros at the sides, the queue macro at the pin edge](runs/pictures/sue_bank_routed.png)
+![Bank after detailed routing (run 10, rebuilt as run 13): four table macros at the sides, the queue macro at the pin edge](runs/pictures/sue_bank_routed.png)
 
-The design is **not signed off**. The bank signs off: its whole sign-off run
-on its routed GDS gives SIGNOFF PASS (`runs/second_pass.rst`). The top does
-not. Its third pass (`runs/third_pass.rst`) spreads the spine's logic,
-raises the spine to 56 um, keeps M2 and M3 freer at global route and halves
-the M5 straps, and its routed top (run 12) reads +66.5 ps of setup and
-+1.5 ps of hold on extracted parasitics, but the detailed router left 1,480
-markers after the two passes that the flow allows it (1 hour 27 minutes on
-14 threads). Each miss stands in `signoff/pending`.
+The design is **not signed off**. The bank signs off: its whole sign-off
+run gives SIGNOFF PASS (run 13). The top misses one item. Its fourth pass
+(`runs/fourth_pass.rst`) balances the ingress lanes' clock branches after
+the tree and lets the detailed router run to the end, and run 14 routed to
+0 markers in 1 hour 54 minutes on 14 threads. Its whole sign-off run passes
+every check but clock slew, where 7 of 10,668 clock pins stand over 60 ps
+at TT (65.8 ps at most); that row stands in `signoff/pending`. The
+project's own checks pass on run 14.
 
 The RTL is frozen at commit cfaeefd. A later change to `rtl/` needs a reason
 from a report, a review finding or a failing test, given in its commit.
@@ -32,24 +32,24 @@ the commit it ran on.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, WNS >= 0 | bank +90.7 ps (sign-off, all modes); top +64.4 ps (sign-off on the routed top of run 12, whose routing is unfinished) | second_pass, 895b90e (bank); third_pass, 4426187 (top) |
-| Hold at FF and SS, 8 ps uncertainty | >= 0 | bank +7.7 ps (sign-off); top +1.5 ps at FF, +28.2 ps at SS (sign-off, run 12) | second_pass; third_pass |
-| Flat timing, top with eight banks | setup and hold >= 0 in every mode and corner | setup +65.2 ps (SS), hold +1.5 ps (FF) in every mode, but the check fails on 32 partly annotated drivers from the doubled scan_out nets (run 12) | third_pass |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, WNS >= 0 | bank +90.7 ps, top +60.6 ps (sign-off, all modes) | fourth_pass: run 13, 5b4c045 (bank); run 14, d5c5baf (top) |
+| Hold at FF and SS, 8 ps uncertainty | >= 0 | bank +7.7 ps, top +2.2 ps at FF, +21.5 ps at SS (sign-off) | fourth_pass: runs 13 and 14 |
+| Flat timing, top with eight banks | setup and hold >= 0 in every mode and corner | setup +61.1 ps (SS), hold +2.2 ps (FF) in every mode (own check) | fourth_pass: run 14 |
 | Register clock | 4,000 ps, asynchronous | +1,990.8 ps at SS | first_full_pass |
-| Throughput, sustained workload | 8,000 pairs and 8,000 updates per 1,000 cycles | 8,000 and 8,000 | sign-off bench, 70417db |
-| Bank utilization | 52% (band 50 to 58%) | 54.1% after the clock tree and hold buffers (sign-off) | second_pass |
-| Die outline | about 2:1; at most 122,300 um2 (goal) | 477.4 x 256.0 um (1.87:1), 122,185 um2 with a 56 um spine (sign-off, run 12) | third_pass |
-| Channels between partitions | at most 10 um | 8.3 um, own check | first_full_pass |
-| Instances, without fill and taps | bank about 26,000, top about 15,000 (estimates) | bank 17,215 (sign-off); top 45,314 placed cells with 4,372 hold buffers (sign-off, run 12) | second_pass; third_pass |
-| SLVT share | at most 35% of cells at each level | bank 5.9%, top 1.4%, 4.7% over all levels (own check) | first_full_pass |
-| Layers | bank M1 to M6, top M1 to M7, M8 and M9 supply only | routed so; bank 0 router markers; top 1,480 after the router's two passes (run 12), 2,239 after three (first pass) | second_pass; third_pass |
-| Clock tree | skew and slew within sign-off's limits | bank: clocks 15 of 15 passed, latency 207 ps, skew 32.8 ps, port skew 11.9 ps, clock slew 40.4 ps (sign-off); top: latency 485 ps, port skew 61.7 ps against 58.8 ps at 15 of 911 port registers (the ingress write registers early), clock slew 60.8 ps against 60 ps at one pin (sign-off, run 12) | second_pass; third_pass |
-| Static IR drop (workload) | bank 0.5%, top 1.9%, both levels 2.4% | bank 0.39% VDD, 0.31% VSS (own check), 0.28% (sign-off, fed at all M6 pins); top 1.12% VDD, 1.08% VSS (own check), 0.60% (sign-off); both levels 1.51% VDD, 1.40% VSS, 1.89% at 1.25 times peak (own check); all estimates | second_pass; third_pass (run 12) |
-| Static IR drop (concurrent BIST) | as above | bank 0.27% VDD, 0.31% VSS; top 0.79% VDD, 0.76% VSS; both levels 1.06% VDD, 1.07% VSS | second_pass; third_pass (run 12) |
-| Memory BIST, March C- on 40 macros | about 2,600 cycles (3.1 us), shown on the final netlist | 2,594 cycles from the accepting edge to `mbist_done` from the pin and the register port, every macro's stuck-at fault reported (routed top of run 12 with the bank of run 10, no delays) | bist_gate; third_pass |
-| Idle power | at most 15% of full-load cell power | bank 4.93%; top with eight banks 8.86% (6.74 of 76.0 mW); the top's own cells 23.3%, not judged | third_pass (run 12) |
-| Line and branch coverage | 90% | bank 100% and 100%; top 100% and 99.5% | sign-off coverage, 70417db |
-| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20, with the checker build of the bench (bank 28 and 19, top 27 and 20 without it) | signoff --only mutants; mutant_survivors |
+| Throughput, sustained workload | 8,000 pairs and 8,000 updates per 1,000 cycles | 8,000 and 8,000 (sign-off bench) | fourth_pass: runs 13 and 14 |
+| Bank utilization | 52% (band 50 to 58%) | 54.1% after the clock tree and hold buffers (own check) | fourth_pass: run 13 |
+| Die outline | about 2:1; at most 122,300 um2 (goal) | 477.4 x 256.0 um (1.87:1), 122,185 um2 with a 56 um spine (sign-off goal met) | fourth_pass: run 14 |
+| Channels between partitions | at most 10 um | 8.3 um (own check) | fourth_pass: run 14 |
+| Instances, without fill and taps | bank about 26,000, top about 15,000 (estimates) | bank 17,215; top 45,326 placed cells (own check) | fourth_pass: runs 13 and 14 |
+| SLVT share | at most 35% of cells at each level | bank 6.0%, top 1.3%, 4.8% over all levels (own check) | fourth_pass: runs 13 and 14 |
+| Layers | bank M1 to M6, top M1 to M7, M8 and M9 supply only | routed so; 0 router markers at both levels, the top's route stage 1 h 54 min on 14 threads | fourth_pass: runs 13 and 14 |
+| Clock tree | skew and slew within sign-off's limits | bank: every clock item passes; top: port skew 43.1 ps against 58.8 ps at SS, clock slew 65.8 ps against 60 ps at TT at 7 pins (open) | fourth_pass: runs 13 and 14 |
+| Static IR drop (workload) | bank 0.5%, top 1.9%, both levels 2.4% | bank 0.39% VDD, 0.31% VSS; top 1.12% VDD, 1.08% VSS (own check), 1.20% (sign-off); both levels 1.51% VDD, 1.40% VSS, 1.89% at 1.25 times peak (own check); estimates | fourth_pass: runs 13 and 14 |
+| Static IR drop (concurrent BIST) | as above | bank 0.27% VDD, 0.31% VSS; top 0.79% VDD, 0.76% VSS; both levels 1.06% VDD, 1.07% VSS (own check) | fourth_pass: runs 13 and 14 |
+| Memory BIST, March C- on 40 macros | about 2,600 cycles (3.1 us), shown on the final netlist | 2,594 cycles from the accepting edge to `mbist_done`, from the pin and the register port, every macro's stuck-at fault reported (final netlists, no delays) | fourth_pass: runs 13 and 14 |
+| Idle power | at most 15% of full-load cell power | bank 4.93%; top with eight banks 8.86% (6.74 of 76.0 mW); the top's own cells 23.3%, not judged | fourth_pass: runs 13 and 14 |
+| Line and branch coverage | 90% | bank 100% and 100%; top 100% and 99.7% (sign-off) | fourth_pass: runs 13 and 14 |
+| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 with the checker build of the bench (top 27 survives) | fourth_pass; mutant_survivors |
 
 ## Layout of the repository
 
@@ -62,7 +62,7 @@ the commit it ran on.
 | `murphi/` | Murphi models of the register crossing and the bank pipeline (`make model`) |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `mbist`) |
 | `flow/` | Yosys synthesis and the OpenROAD flow library, per-level settings |
-| `scripts/` | sign-off sequence, flat timing, physical metrics, power and IR checks (`power/`), floorplan check, run table, combiner trial |
+| `scripts/` | sign-off sequence, flat timing, physical metrics, power and IR checks (`power/`), floorplan check, lane clock report, pin table, run table, combiner trial |
 | `tests/scan/` | scan shift simulation of the final netlists |
 | `tests/xcheck/` | four-state Icarus check of the control outputs after reset |
 | `tests/bist/` | memory BIST simulation of the final netlists |
@@ -98,7 +98,9 @@ banks have only their RTL ports and no timing arcs.
 | `make top` | top to GDS, placed against the routed bank's views |
 | `make signoff` | both levels to GDS, then `scripts/signoff.sh` |
 | `make model` | both Murphi models (outside CI, a few minutes) |
-| `make power` | idle power, clock groups and IR maps of the routed levels in `BUILD_DIR`, written to `BUILD_DIR/power` (34 minutes on two threads with the first pass's top) |
+| `make power` | idle power, clock groups and IR maps of the routed levels in `BUILD_DIR`, written to `BUILD_DIR/power` (41 minutes on two threads with run 14) |
+| `make pins BLOCK=<level>` | the pin table `doc/pins_<level>.rst` from the level's final database |
+| `make handoff` | hand-off views of both levels in `build/handoff`, with a record of sizes and checksums |
 | `tclsh tests/xcheck/run_xcheck.tcl` | four-state check after reset |
 | `make bist_gate` | memory BIST on the final netlists (`BIST_TOP_NETLIST`, `BIST_BANK_NETLIST` name others) |
 
@@ -126,28 +128,23 @@ file, a crash or an unread report.
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure, and the run records
-`runs/first_full_pass.rst`, `runs/second_pass.rst` and `runs/third_pass.rst` give the causes. The
+`runs/first_full_pass.rst` to `runs/fourth_pass.rst` give the causes. The
 main ones are the following.
 
-- The top's detailed routing does not finish. The third pass spread the
-  spine's logic over a 56 um spine and halved the M5 straps, which cut the
-  router's markers to 1,480 after two passes (1 hour 27 minutes on 14
-  threads), still mostly over the middle two columns. Sign-off of that top
-  passes slack, electrical, IR, equivalence, RTL and levels; routing, LVS
-  shorts, clock port skew and slew remain open.
-- The top's written netlist drives the 16 scan_out ports twice (a bank's
-  scan-out net kept the port's name when stitching moved the port). It
-  fails the structure check, the scan shift simulation and flat timing's
-  annotation. The stitcher is fixed (commit 49e7b40) but the top has not
-  been rebuilt with it.
-- The ECO stage's repair path has not been seen to end clean. On the bank,
-  the router keeps about 265 markers that its own check finds in any routed
-  database read back from disk, and which sign-off's deck passes; the stage
-  now fails only on markers that its round adds, which is not yet seen to
-  end. A round costs about one pass of the detailed router.
-- The specification's clock-group table gives the built design's groups.
-  On the top of run 12 one row measured on the first pass (crossbar slot
-  counts, 0.86 mW) read 0.919 mW and failed the check; the tables now give
-  run 12's measurement, and the check has not been run again on them.
-- `make signoff` has not been timed from a clean checkout; the stage and
-  check times of each pass are in its run record.
+- Clock slew at the top. Two leaf nets of run 14 (94 and 131 um wide) put
+  7 register clock pins over 60 ps at TT. Resizing their drivers in an ECO
+  step on the routed top brought them to 58.1 and 58.9 ps, but the step's
+  one router pass left five shorts that lvs found, so the step was taken
+  out of the flow.
+- The ECO stage's repair path has not been seen to end clean. On run 14
+  the timing ECO had nothing to repair. The router finds markers in any
+  routed database read back from disk (265 on the signed-off bank, about
+  1,200 over the top), which sign-off's routing check and deck pass, and a
+  round costs at least one router pass over the whole level (about 35
+  minutes at the top).
+- Top mutant 27 survives sign-off's mutant check. It changes a bank's BIST
+  fail bit only outside a BIST run, and sign-off's flattened netlist keeps
+  no net that a checker could bind to.
+- `make signoff` has not been timed from a clean checkout, and
+  `scripts/signoff.sh` has not been run as one invocation on run 14; its
+  sign-off runs and own checks ran one by one on the same build.
