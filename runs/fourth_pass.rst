@@ -299,7 +299,41 @@ cycles from 724.1 ns) and BIST run. The bank of run 13 signed off again in
 a whole run (SIGNOFF PASS, 29 checks, 54 minutes on two jobs), with setup
 +90.7 ps and hold +7.7 ps.
 
-9 Not checked and next
+9 Hand-off views
+---------------
+
+``make handoff NUM_CORES=2`` wrote the hand-off views of the bank of run
+13 and the top of run 14 from the checkout at commit d4921a8, in about 16
+minutes. They are not a release, since the top is not signed off. Their
+record gives each file's size in bytes and the start of its SHA-256
+checksum.
+
+.. code-block:: text
+
+   sue_bank/sue_bank.gds                 27319770  91e80edea1d54ce2
+   sue_bank/sue_bank.lef                    24184  5f574f018b129d5f
+   sue_bank/sue_bank.v                    3281539  7e655f3b6fe9dd0b
+   sue_bank/sue_bank.spef                31273852  d1830bc2bb8ee253
+   sue_bank/sue_bank_pins.rst               10830  cf91fce5778de888
+   sue_bank/sue_bank_slow.lib              122449  a948fc135e5e6c28
+   sue_bank/sue_bank_typical.lib           122254  415eb9dc108d3f33
+   sue_bank/sue_bank_fast.lib              122162  a78a9f90cc350d9e
+   sue_bank/sue_bank_func.sdc               58529  2a95c5a446d23192
+   sue_bank/sue_bank_shift.sdc              57120  b82ec64f64c69122
+   sue_bank/sue_bank_mbist.sdc              58529  2a95c5a446d23192
+   sue_engine/sue_engine.gds             96618238  7a8755354141e0fb
+   sue_engine/sue_engine.lef               142948  405f1267a59e5d72
+   sue_engine/sue_engine.v               10207883  0280396733172b63
+   sue_engine/sue_engine.spef            77883495  270818d071f2ec91
+   sue_engine/sue_engine_pins.rst           56750  6df06b0b27fa2745
+   sue_engine/sue_engine_slow.lib          677229  dfd2fe7686247a40
+   sue_engine/sue_engine_typical.lib       676221  5af0169576f6dd99
+   sue_engine/sue_engine_fast.lib          675560  f0eb2907bc64ef96
+   sue_engine/sue_engine_func.sdc          392856  66507d6ae7538ea6
+   sue_engine/sue_engine_shift.sdc         372001  bc79a55ce82bdcb3
+   sue_engine/sue_engine_mbist.sdc         392856  66507d6ae7538ea6
+
+10 Not checked and next
 ----------------------
 
 Clock slew at the top is the one item of sign-off that run 14 misses. The
