@@ -196,6 +196,14 @@ others         pass      electrical, equiv, rtl, crossings, gatesim, power, benc
                          coverage, mutants, levels and goals
 =============  ========  ==================================================================
 
+With those rows removed and the clock slew row giving run 14's figure, a
+second whole run on the same database (``-j 14``, 46 minutes, after the
+ECO of section 7 was taken out again) ended::
+
+   OPEN  clocks       21 of 24 items passed, 1304 s
+   PASS  drc          3 of 3 items passed, 2747 s
+   SIGNOFF OPEN sue_engine (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
 The seven slow clock pins were on two leaf nets. One is the main tree's
 leaf ``clknet_leaf_84_clk_regs`` (12 registers over 94 um, driven by a
 BUFx8), at 65.8 ps on a crossbar read pointer. The other is the lane 0
