@@ -66,11 +66,19 @@ xcheck:
 	tclsh tests/xcheck/run_xcheck.tcl
 
 # Both levels to GDS, then sign-off and the project's own checks; the
-# elapsed time is printed at the end.
+# elapsed time is printed at the end. The bank's sign-off (one job) runs
+# while the top is built, since it needs only the bank's build; the top's
+# then runs beside the own checks (scripts/signoff.sh).
 signoff:
 	@start=$$(date +%s); status=0; \
-	$(MAKE) bank top || status=$$?; \
-	if [ $$status -eq 0 ]; then bash scripts/signoff.sh || status=$$?; fi; \
+	$(MAKE) bank || status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  mkdir -p $(BUILD_DIR)/signoff_logs; \
+	  bash scripts/signoff.sh bank > $(BUILD_DIR)/signoff_logs/bank_phase.log 2>&1 & bank_pid=$$!; \
+	  $(MAKE) top || status=$$?; \
+	  wait $$bank_pid; cat $(BUILD_DIR)/signoff_logs/bank_phase.log; \
+	fi; \
+	if [ $$status -eq 0 ]; then bash scripts/signoff.sh top || status=$$?; fi; \
 	echo "make signoff: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 ci:
