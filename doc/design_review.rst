@@ -142,9 +142,9 @@ is closed.
      - third_pass.rst (runs 11 and 12), fourth_pass.rst (run 14), ``scripts/drc_markers.py``
    * - P2
      - The top's pending rows had no routed top of the second pass to be judged on.
-     - open (clock slew)
-     - A whole sign-off run on the routed top of run 14 passes routing, drc, lvs, electrical, slack (setup +60.6 ps, hold +2.2 ps), port skew (43.1 ps), equivalence, RTL, IR (1.20%) and levels, and those rows are gone. Clock slew stays: 7 pins over 60 ps at TT (65.8 ps), on two wide leaf nets.
-     - fourth_pass.rst, ``signoff/pending``
+     - closed
+     - A whole sign-off run on the routed top of run 14 passed every check but clock slew (7 pins over 60 ps at TT, 65.8 ps, on two wide leaf nets). After two attempts (buffers moved to the middle of their loads; drivers resized on the routed top), the tree step now splits every clock net of two or more loads whose estimated slew exceeds 55 ps. Run 16's whole sign-off run gives SIGNOFF PASS, and ``signoff/pending`` holds no row.
+     - fourth_pass.rst, fifth_pass.rst (run 16), ``signoff/pending``
    * - P3
      - The ingress lane clock-gate enables had about 360 ps after ``ing_valid`` because the gates are clocked about 200 ps before their flops.
      - closed
@@ -153,13 +153,13 @@ is closed.
    * - P4
      - Flat timing with the eight banks had not been run on a routed top of the second pass.
      - closed
-     - Run on the routed top of run 14: every mode and corner meets setup and hold with the eight banks flat.
-     - fourth_pass.rst, ``scripts/flat_timing.tcl``
+     - Run on the routed tops of runs 14 and 16: every mode and corner meets setup and hold with the eight banks flat (run 16: setup +61.2 ps, hold +0.2 ps).
+     - fourth_pass.rst, fifth_pass.rst, ``scripts/flat_timing.tcl``
    * - P5
      - The project's own checks (scan shift, four-state, physical metrics, IR and idle power) had not been run on a routed top of the second pass.
      - closed
-     - On run 14: scan shift through all 17 chains, the four-state check, physical metrics, the netlist BIST, IR at peak and under BIST (both levels 1.51% VDD, 1.89% at 1.25 times peak) and idle power (8.86%) pass.
-     - fourth_pass.rst, power_check.rst, bist_gate.rst
+     - On run 14 one by one, and on run 16 as one ``scripts/signoff.sh`` phase: scan shift through all 17 chains, the four-state check, physical metrics, the netlist BIST, IR at peak and under BIST (both levels 1.51% VDD, 1.89% at 1.25 times peak) and idle power (8.88%) pass.
+     - fourth_pass.rst, fifth_pass.rst, power_check.rst, bist_gate.rst
    * - P6
      - The specification's clock-group table assumed more gating than the RTL has.
      - closed
@@ -168,8 +168,8 @@ is closed.
    * - P7
      - The ECO stage had not been seen to end clean.
      - open
-     - The timing ECO had nothing to repair on run 14. A step that resized three clock leaf drivers on the routed top, with only the changed nets rerouted, left five shorts after one router pass and was taken out. The forced round on the bank was stopped in its router's second pass by a memory guard.
-     - third_pass.rst, fourth_pass.rst
+     - The timing ECO had nothing to repair on runs 14 and 16. A step that resized three clock leaf drivers on the routed top, with only the changed nets rerouted, left five shorts after one router pass and was taken out. The forced round on the bank was stopped in its router's second pass by a memory guard and was not run again. On run 16 the ECO stage's extracted slack was read with 12 split clock nets partly annotated (their names clashed with instances); the final stage's reading after the renaming step (setup +48.6 ps, hold +0.2 ps) confirms that nothing needed repair.
+     - third_pass.rst, fourth_pass.rst, fifth_pass.rst
    * - P8
      - Surviving mutants were argued, not tested.
      - closed except top 27

@@ -22,10 +22,12 @@ timing reads each bank copy with the bank's netlist and parasitics.
 The ports, registers and every outcome seen at them are specified in the
 Cloncurry-SUE interface. These notes cover what the slice needs beyond them.
 
-The engine is not signed off. Its hand-off figures (sizes, checksums,
-insertion delays, chain lengths and the abstract's extent) come from the
-release build's ``make handoff`` and are not given here. Figures of the bank
-are taken from run 10, whose final database signs off.
+Both levels are signed off on the build of the fifth pass (bank run 15,
+top run 16; the run record *Fifth pass*). The figures in these notes come
+from that build and its ``make handoff`` unless they name another run. The
+bank of run 15 has the netlist of runs 10 and 13 byte for byte. No release
+has been cut from a single clean ``make signoff`` yet, so the sizes and
+checksums of the views are those of that build's hand-off record.
 
 
 2 Clocks and resets
@@ -49,9 +51,11 @@ Clock        Level     func, mbist   shift       Domain
 Each timing model carries the level's own clock tree in its arcs, and gives
 the tree's insertion delay as its clock-tree path. The slice's tree must
 therefore reach the engine's ``clk`` pin early by that delay, as the top's
-tree does for each bank. The bank's register latency was 207 ps at sign-off
-in run 10. The engine's register latency on run 14 was 464.5 to 563.7 ps at
-SS (mean 518.3 ps), and the release build gives the figure that holds.
+tree does for each bank. The bank's register latency on run 15 is 203.2
+to 239.1 ps at SS (mean 222.4 ps) and 118.9 to 140.7 ps at FF. The engine's
+``clk`` latency on run 16 is 462.7 to 560.2 ps at SS (mean 516.7 ps) and
+278.7 to 341.7 ps at FF, over its 10,585 registers; its ``reg_clk``
+latency is 68.8 to 72.9 ps at SS.
 
 2.2 Resets
 ----------
@@ -128,11 +132,10 @@ registers (section 4.5 of the same document).
 Every signal pin of both levels is listed, with its direction, edge, layer,
 position and order along its edge, in the generated tables *sue_bank pins*
 and *sue_engine pins*, which ``make pins BLOCK=<level>`` writes from the
-level's final database with ``scripts/pin_table.tcl``. The bank's table is
-read from the final database of run 10, the engine's from that of run 14,
-which is not signed off (its clock slew is open). Pins are placed at the
-floorplan, so the release build gives the same tables. The placement rules are summarized in the following
-table.
+level's final database with ``scripts/pin_table.tcl``. The tables were
+read from the final databases of runs 10 and 14; those of runs 15 and 16,
+written by ``make handoff``, have the same checksums. Pins are placed at
+the floorplan. The placement rules are summarized in the following table.
 
 =======  =====  =====  ========================================================
 Level    Edge   Layer  Pins, in order along the edge
@@ -171,8 +174,8 @@ as whole pitches fit in the outline and is centred on it. A bump is VDD
 where its row and column numbers, counted from the south-west bump, add to
 an even number. The slice's bump map must match this array. The floorplan
 stage writes each bump's feed points on its straps to
-``build/sue_engine/bumps.txt``, and the release build's list is the one to
-use.
+``build/sue_engine/bumps.txt``; the list of the signed-off build is the one
+to use.
 
 The engine's supply pins are its M9 straps, vertical, 2.0 um wide on a
 6.0 um pitch with one VDD and VSS pair a pitch. M8 straps of the same size
@@ -218,8 +221,9 @@ implant layers included. The pins lie inside that rectangle on their own
 layer and are reached at the outline. The bank's abstract of run 10 is
 110.052 x 93.420 um, and obstructs M1 to M6 and the six threshold implant
 layers from (0.432, 0.517) to (109.620, 93.420). M7 to M9 are open over it.
-The engine's abstract obstructs M1 to M9 and the implant layers, and its
-extent comes from the release build.
+The engine's abstract of run 16 is 477.360 x 255.960 um, and obstructs M1
+to M9 and the six threshold implant layers from (0, 0) to (471.204,
+249.489).
 
 
 6 Test
@@ -238,9 +242,9 @@ Chain                  Clock        Path                                        
 =====================  ===========  ===============================================  =============
 bank c, 0 and 1        ``clk``      ``scan_in[c]`` to ``scan_out[c]``, one for each  1,050 each
                                     half of the bank along its pin edge              (run 10)
-engine k, 0 to 15      ``clk``      ``scan_in[k]``, chain k mod 2 of bank k/2, then  release build
-                                    a segment of top flops, to ``scan_out[k]``
-engine 16              ``reg_clk``  the ``reg_clk`` domain alone                     release build
+engine k, 0 to 15      ``clk``      ``scan_in[k]``, chain k mod 2 of bank k/2, then  1,711 or 1,712
+                                    a segment of top flops, to ``scan_out[k]``       (run 16)
+engine 16              ``reg_clk``  the ``reg_clk`` domain alone                     80 (run 16)
 =====================  ===========  ===============================================  =============
 
 Within a chain, the flops of one clock net are stitched together, nearest
@@ -313,19 +317,18 @@ bytes, SHA-256 checksum and the commit of the checkout that wrote it, marked
 ``-dirty`` when the working tree, untracked files included, differed from
 that commit.
 
-The bank's views have been written by ``make handoff`` from the final
-database of run 10. Read in OpenSTA alone, with the kit's SS libraries and
-the hand-off netlist, SPEF and func constraints, they give setup +90.7 ps
-and hold +38.2 ps, the final stage's figures at the slow corner. The top's
-rules have been run only on the routed top of the first pass, so none of
-its views is handed over yet.
+The views of both levels have been written by ``make handoff`` from the
+final databases of runs 15 and 16; the fifth pass's record lists each file
+with its size, checksum and commit. The bank's views of run 10, read in
+OpenSTA alone with the kit's SS libraries and the hand-off netlist, SPEF
+and func constraints, gave setup +90.7 ps and hold +38.2 ps, the final
+stage's figures at the slow corner; that reading was not repeated on run
+15 or on the top.
 
 
 8 Known limits
 ==============
 
-* The engine is not signed off, so its views are written from its best
-  routed database, and every figure of them comes from the release build.
 * The SRAMs have a typical timing view only. Every corner reads it with a
   10% derate, so the bank's and the engine's slow and fast models rest on
   it, and slacks through the macros are estimates.
@@ -334,6 +337,9 @@ its views is handed over yet.
 * The timing models hold no power data and no transition limit on their
   pins. The top's flow applies 320 ps to the nets that a bank drives.
 * One extraction corner serves every timing corner.
+* The engine's hold margin at FF is +0.2 ps on run 16 (a scan shift hop
+  inside the crossbar), so any change of its parasitics or of the slice's
+  clock arrival can break it.
 * The abstracts obstruct every occupied layer over the whole block, so the
   slice cannot route over the engine on M1 to M9.
 * The hand-off constraints name internal register pins, so they read only

@@ -13,24 +13,26 @@ and propagated clocks from the clock tree on. Hold is the worse of the slow
 and fast corners, and DRC is the router's marker count. Area is standard-cell
 area without the macros. A dash marks a figure that the stage does not give.
 
-===  =====  =======  =============  ======  =======  ======  ========  =====  ==============  ===================
-Run  Level  Commit   Stage reached  WNS ps  TNS ps   Hold    Overflow  DRC    Area um2        Record
-===  =====  =======  =============  ======  =======  ======  ========  =====  ==============  ===================
-1    bank   82faabf  synthesis x3   -       -        -       -         -      1,273 to 2,035  combiner_trial.rst
-2    bank   27de750  global route   +187.5  0        -       0         -      2,357           first_placement.rst
-3    top    27de750  global route   -215.2  -10,087  -       0         -      6,442           first_placement.rst
-4    bank   ee1a432  global route   +111.4  0        -       0         -      2,287           top_groute.rst
-5    top    ee1a432  global route   -37.9   -252.9   -       0         -      6,601           top_groute.rst
-6    bank   3f97c8c  GDS, sign-off  +66.5   0        +10.8   0         0      2,430           first_full_pass.rst
-7    top    70417db  GDS            -71.6   -628.2   -5.3    0         2,239  7,846           first_full_pass.rst
-8    bank   4a94351  GDS, sign-off  +58.6   0        +11.8   0         0      2,406           second_pass.rst
-9    top    af0be03  global route   +20.6   0        +5.1    0         18,911 7,346           second_pass.rst
-10   bank   895b90e  GDS, sign-off  +90.7   0        +7.7    0         0      2,409           second_pass.rst
-11   top    7194a5f  route stopped  +45.2   0        +5.4    0         14,553 7,390           third_pass.rst
-12   top    4426187  GDS, sign-off  +66.5   0        +1.5    0         1,480  7,385           third_pass.rst
-13   bank   5b4c045  GDS, sign-off  +90.7   0        +7.7    0         0      2,409           fourth_pass.rst
-14   top    d5c5baf  GDS, sign-off  +54.0   0        +2.2    0         0      7,387           fourth_pass.rst
-===  =====  =======  =============  ======  =======  ======  ========  =====  ==============  ===================
+===  =====  =======  =============  ======  =======  =====  ========  ======  ==============  ===================
+Run  Level  Commit   Stage reached  WNS ps  TNS ps   Hold   Overflow  DRC     Area um2        Record
+===  =====  =======  =============  ======  =======  =====  ========  ======  ==============  ===================
+1    bank   82faabf  synthesis x3   -       -        -      -         -       1,273 to 2,035  combiner_trial.rst
+2    bank   27de750  global route   +187.5  0        -      0         -       2,357           first_placement.rst
+3    top    27de750  global route   -215.2  -10,087  -      0         -       6,442           first_placement.rst
+4    bank   ee1a432  global route   +111.4  0        -      0         -       2,287           top_groute.rst
+5    top    ee1a432  global route   -37.9   -252.9   -      0         -       6,601           top_groute.rst
+6    bank   3f97c8c  GDS, sign-off  +66.5   0        +10.8  0         0       2,430           first_full_pass.rst
+7    top    70417db  GDS            -71.6   -628.2   -5.3   0         2,239   7,846           first_full_pass.rst
+8    bank   4a94351  GDS, sign-off  +58.6   0        +11.8  0         0       2,406           second_pass.rst
+9    top    af0be03  global route   +20.6   0        +5.1   0         18,911  7,346           second_pass.rst
+10   bank   895b90e  GDS, sign-off  +90.7   0        +7.7   0         0       2,409           second_pass.rst
+11   top    7194a5f  route stopped  +45.2   0        +5.4   0         14,553  7,390           third_pass.rst
+12   top    4426187  GDS, sign-off  +66.5   0        +1.5   0         1,480   7,385           third_pass.rst
+13   bank   5b4c045  GDS, sign-off  +90.7   0        +7.7   0         0       2,409           fourth_pass.rst
+14   top    d5c5baf  GDS, sign-off  +54.0   0        +2.2   0         0       7,387           fourth_pass.rst
+15   bank   7612aef  GDS, sign-off  +90.7   0        +7.7   0         0       2,409           fifth_pass.rst
+16   top    1e0a888  GDS, sign-off  +48.6   0        +0.2   0         0       7,395           fifth_pass.rst
+===  =====  =======  =============  ======  =======  =====  ========  ======  ==============  ===================
 
 Run 1 gives the bank at 8, 16 and 24 combiner entries. Runs 2 and 3 read WNS
 at placement and found the drain-ready fan-out at the top, fixed in the RTL
@@ -67,3 +69,10 @@ is the bank on the flow of commit 5b4c045, with run 10's figures. Run 14 is
 the top with the lanes' clock branches balanced after the tree and the
 router let run to the end; its ECO steps and GDS came from later commits of
 the flow, and its figures are the final report's.
+
+Runs 15 and 16 are the fifth pass, one build begun by ``make signoff`` on a
+clean clone of commit 7612aef. Run 15 is the bank, with the netlist of run
+13 byte for byte. Run 16 is the top with wide clock nets split at the tree;
+it was built on 7612aef up to detailed routing and on 1e0a888 from its ECO
+stage on, and its sign-off ran on 8c7cbc7. Its figures are the final
+stage's. Both levels give SIGNOFF PASS in a whole sign-off run.

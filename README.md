@@ -9,65 +9,92 @@ top level, `sue_engine`, whose shared logic sits in a horizontal spine, and
 one hardened partition, `sue_bank`, placed eight times with five SRAM macros
 each (40 in all).
 
-![Top level of run 14 after detailed routing: eight banks around the spine, 0 router markers](runs/pictures/sue_engine_routed.png)
+![Top level of run 16 after detailed routing: eight banks around the spine, 0 router markers](runs/pictures/sue_engine_routed.png)
 
-![Bank after detailed routing (run 10, rebuilt as run 13): four table macros at the sides, the queue macro at the pin edge](runs/pictures/sue_bank_routed.png)
-
-The design is **not signed off**. The bank signs off: its whole sign-off
-run gives SIGNOFF PASS (run 13). The top misses one item. Its fourth pass
-(`runs/fourth_pass.rst`) balances the ingress lanes' clock branches after
-the tree and lets the detailed router run to the end, and run 14 routed to
-0 markers in 1 hour 54 minutes on 14 threads. Its whole sign-off run passes
-every check but clock slew, where 7 of 10,668 clock pins stand over 60 ps
-at TT (65.8 ps at most); that row stands in `signoff/pending`. The
-project's own checks pass on run 14.
+The design is **signed off at both levels** on one build: the bank's whole
+`signoff run` gives SIGNOFF PASS (run 15) and so does the top's (run 16),
+and the project's own checks (`scripts/signoff.sh`) pass on the same build.
+`signoff run --release` gives SIGNOFF PASS at the bank; the top's release
+run is recorded in `runs/fifth_pass.rst`, section 6. `signoff/pending`
+holds no row. The build is recorded in
+`runs/fifth_pass.rst`: it began as `make signoff` on a clean clone of
+commit 7612aef, and its top was taken from the ECO stage on by commit
+1e0a888 and signed off on commit 8c7cbc7 (section 1 of the record gives
+the sequence). Release 1.0, a single timed `make signoff` of one commit
+from a clean clone, has not been made yet.
 
 The RTL is frozen at commit cfaeefd. A later change to `rtl/` needs a reason
 from a report, a review finding or a failing test, given in its commit.
 
 ## Targets and results
 
-The figures below name the run record under `runs/` that produced each, and
-the commit it ran on.
+Every figure below comes from the build of `runs/fifth_pass.rst` (bank run
+15 on the flow of 7612aef, byte for byte the netlist of run 13; top run 16,
+built on 7612aef and, from its ECO stage, on 1e0a888, signed off on
+8c7cbc7), unless the row names another record.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, WNS >= 0 | bank +90.7 ps, top +60.6 ps (sign-off, all modes) | fourth_pass: run 13, 5b4c045 (bank); run 14, d5c5baf (top) |
-| Hold at FF and SS, 8 ps uncertainty | >= 0 | bank +7.7 ps, top +2.2 ps at FF, +21.5 ps at SS (sign-off) | fourth_pass: runs 13 and 14 |
-| Flat timing, top with eight banks | setup and hold >= 0 in every mode and corner | setup +61.1 ps (SS), hold +2.2 ps (FF) in every mode (own check) | fourth_pass: run 14 |
-| Register clock | 4,000 ps, asynchronous | +1,990.8 ps at SS | first_full_pass |
-| Throughput, sustained workload | 8,000 pairs and 8,000 updates per 1,000 cycles | 8,000 and 8,000 (sign-off bench) | fourth_pass: runs 13 and 14 |
-| Bank utilization | 52% (band 50 to 58%) | 54.1% after the clock tree and hold buffers (own check) | fourth_pass: run 13 |
-| Die outline | about 2:1; at most 122,300 um2 (goal) | 477.4 x 256.0 um (1.87:1), 122,185 um2 with a 56 um spine (sign-off goal met) | fourth_pass: run 14 |
-| Channels between partitions | at most 10 um | 8.3 um (own check) | fourth_pass: run 14 |
-| Instances, without fill and taps | bank about 26,000, top about 15,000 (estimates) | bank 17,215; top 45,326 placed cells (own check) | fourth_pass: runs 13 and 14 |
-| SLVT share | at most 35% of cells at each level | bank 6.0%, top 1.3%, 4.8% over all levels (own check) | fourth_pass: runs 13 and 14 |
-| Layers | bank M1 to M6, top M1 to M7, M8 and M9 supply only | routed so; 0 router markers at both levels, the top's route stage 1 h 54 min on 14 threads | fourth_pass: runs 13 and 14 |
-| Clock tree | skew and slew within sign-off's limits | bank: every clock item passes; top: port skew 43.1 ps against 58.8 ps at SS, clock slew 65.8 ps against 60 ps at TT at 7 pins (open) | fourth_pass: runs 13 and 14 |
-| Static IR drop (workload) | bank 0.5%, top 1.9%, both levels 2.4% | bank 0.39% VDD, 0.31% VSS; top 1.12% VDD, 1.08% VSS (own check), 1.20% (sign-off); both levels 1.51% VDD, 1.40% VSS, 1.89% at 1.25 times peak (own check); estimates | fourth_pass: runs 13 and 14 |
-| Static IR drop (concurrent BIST) | as above | bank 0.27% VDD, 0.31% VSS; top 0.79% VDD, 0.76% VSS; both levels 1.06% VDD, 1.07% VSS (own check) | fourth_pass: runs 13 and 14 |
-| Memory BIST, March C- on 40 macros | about 2,600 cycles (3.1 us), shown on the final netlist | 2,594 cycles from the accepting edge to `mbist_done`, from the pin and the register port, every macro's stuck-at fault reported (final netlists, no delays) | fourth_pass: runs 13 and 14 |
-| Idle power | at most 15% of full-load cell power | bank 4.93%; top with eight banks 8.86% (6.74 of 76.0 mW); the top's own cells 23.3%, not judged | fourth_pass: runs 13 and 14 |
-| Line and branch coverage | 90% | bank 100% and 100%; top 100% and 99.7% (sign-off) | fourth_pass: runs 13 and 14 |
-| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 with the checker build of the bench (top 27 survives) | fourth_pass; mutant_survivors |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, WNS >= 0 | bank +90.7 ps, top +60.6 ps (sign-off, all modes) | runs 15 and 16 |
+| Hold at FF and SS, 8 ps uncertainty | >= 0 | bank +7.7 ps; top +0.2 ps at FF, +25.4 ps at SS (sign-off) | runs 15 and 16 |
+| Flat timing, top with eight banks | setup and hold >= 0 in every mode and corner | setup +61.2 ps (SS, func and mbist), hold +0.2 ps (FF, every mode) (own check) | run 16 |
+| Register clock | 4,000 ps, asynchronous | +1,990.8 ps at SS | first_full_pass (run 7) |
+| Throughput, sustained workload | 8,000 pairs and 8,000 updates per 1,000 cycles | 8,000 and 8,000 (sign-off bench) | runs 15 and 16 |
+| Bank utilization | 52% (band 50 to 58%) | 54.1% after the clock tree and hold buffers (own check) | run 15 |
+| Die outline | about 2:1; at most 122,300 um2 (goal) | 477.4 x 256.0 um (1.86:1), 122,185 um2 with a 56 um spine (sign-off goal met) | run 16 |
+| Channels between partitions | at most 10 um | 8.3 um (own check) | run 16 |
+| Instances, without fill and taps | bank about 26,000, top about 15,000 (estimates) | bank 17,215; top 45,416 placed cells (own check) | runs 15 and 16 |
+| SLVT share | at most 35% of cells at each level | bank 6.0%, top 1.3%, 4.8% over all levels (own check) | runs 15 and 16 |
+| Layers | bank M1 to M6, top M1 to M7, M8 and M9 supply only | routed so; 0 router markers at both levels; the top's route stage 2 h 12 min on 14 threads | runs 15 and 16 |
+| Clock tree | skew and slew within sign-off's limits | every clock item passes at both levels; top: worst clock slew 45.4 ps against 60 ps at TT, port skew 42.4 ps against 58.8 ps at SS | runs 15 and 16 |
+| Static IR drop (workload) | bank 0.5%, top 1.9%, both levels 2.4% | bank 0.39% VDD, 0.31% VSS; top 1.12% VDD, 1.08% VSS (own check), 1.20% (sign-off); both levels 1.51% VDD, 1.40% VSS, 1.89% at 1.25 times peak (own check); estimates | runs 15 and 16 |
+| Static IR drop (concurrent BIST) | as above | bank 0.27% VDD, 0.31% VSS; top 0.79% VDD, 0.76% VSS; both levels 1.06% VDD, 1.07% VSS (own check) | runs 15 and 16 |
+| Memory BIST, March C- on 40 macros | about 2,600 cycles (3.1 us), shown on the final netlist | 2,594 cycles from the accepting edge to `mbist_done`, from the pin and the register port, every macro's stuck-at fault reported (final netlists, no delays) | runs 15 and 16 |
+| Idle power | at most 15% of full-load cell power | bank 4.93%; top with eight banks 8.88% (6.76 of 76.1 mW); the top's own cells 23.3%, not judged | runs 15 and 16 |
+| Line and branch coverage | 90% | bank 100% and 100%; top 100% and 99.7% (sign-off) | runs 15 and 16 |
+| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 with the checker build of the bench (top 27 survives) | runs 15 and 16; mutant_survivors |
 
-## Layout of the repository
+## Closed and open
 
-| Path | Content |
-|---|---|
-| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), review table (`design_review.rst`) |
-| `rtl/` | SystemVerilog, one module per file; `sue_pkg.sv` holds sizes and the index mapping |
-| `models/` | the project's own simulation models of the two SRAM macros |
-| `tb/` | reference model and self-checking top-level bench |
-| `murphi/` | Murphi models of the register crossing and the bank pipeline (`make model`) |
-| `constraints/` | SDC by level and mode (`func`, `shift`, `mbist`) |
-| `flow/` | Yosys synthesis and the OpenROAD flow library, per-level settings |
-| `scripts/` | sign-off sequence, flat timing, physical metrics, power and IR checks (`power/`), floorplan check, lane clock report, pin table, run table, combiner trial |
-| `tests/scan/` | scan shift simulation of the final netlists |
-| `tests/xcheck/` | four-state Icarus check of the control outputs after reset |
-| `tests/bist/` | memory BIST simulation of the final netlists |
-| `signoff/` | sign-off configurations, the specification's locked limits, pending misses |
-| `runs/` | run table, run records and pictures |
+Closed: the top's detailed route (0 markers at both levels), every
+sign-off check at both levels, the ingress lanes' clock gates and port
+skew, flat timing with the eight banks, the own checks (scan shift
+through all 17 chains, four-state, netlist BIST, physical metrics, IR at
+peak and under BIST, idle power), the clock-group table, CI's early checks,
+and the top's clock slew, which the split of wide clock nets at the tree
+closed on the third attempt (`runs/fifth_pass.rst`, section 2). The review
+items are listed with their cover in `doc/design_review.rst`.
+
+Open:
+
+- Release 1.0. The signed-off build was not one `make signoff` of one
+  commit from a clean clone (see above), so no release is cut. Its times
+  give the length of one: bank to views 42 minutes, top to GDS about 3 h 30
+  min, the bank's sign-off beside the top's build, and the top's phase
+  about 55 minutes.
+- The ECO stage's repair path has not been seen to end clean. On runs 14
+  and 16 the timing ECO had nothing to repair. The router finds markers in
+  any routed database read back from disk (265 on the signed-off bank,
+  about 1,200 over the top), which sign-off's routing check and deck pass,
+  and a round costs at least one router pass over the whole level (about
+  35 minutes at the top).
+- Top mutant 27 survives sign-off's mutant check. It changes a bank's BIST
+  fail bit only outside a BIST run, and sign-off's flattened netlist keeps
+  no net that a checker could bind to.
+- The flow does not stop on SPEF annotation warnings: in run 16's ECO
+  stage, 1,001 STA-1652 warnings (a net named like an instance) went by,
+  and the stage's extracted slack was not right for the registers on the
+  12 split clock nets. The final stage, after the renaming step, reads
+  them correctly.
+- The tree step (`flow/sue_engine/cts.tcl`) still names each split buffer
+  and its net alike; the ECO step `flow/sue_engine/eco/net_names.tcl`
+  renames the nets. Naming them apart in the tree step would rerun the
+  whole top, so it was left for the next rebuild.
+- The top's hold margin at FF is +0.2 ps (final stage and flat timing), on
+  a scan shift hop between two of the crossbar's read-pointer registers
+  whose clocks arrive 74 ps apart: inside the limit, with no room.
+- The bank's placement still crowds its logic against the pin edge; the
+  bank was not changed, since nothing else needed it.
 
 ## Tools
 
@@ -96,7 +123,7 @@ banks have only their RTL ports and no timing arcs.
 | `make place groute BLOCK=sue_bank` | bank placement and a global-route trial, with pictures |
 | `make bank` | bank to GDS, with its abstract and timing views of each corner |
 | `make top` | top to GDS, placed against the routed bank's views |
-| `make signoff` | both levels to GDS, then `scripts/signoff.sh` |
+| `make signoff` | both levels to GDS and `scripts/signoff.sh`: the bank's sign-off and scan shift run while the top is built, then the top's sign-off beside the own checks |
 | `make model` | both Murphi models (outside CI, a few minutes) |
 | `make power` | idle power, clock groups and IR maps of the routed levels in `BUILD_DIR`, written to `BUILD_DIR/power` (41 minutes on two threads with run 14) |
 | `make pins BLOCK=<level>` | the pin table `doc/pins_<level>.rst` from the level's final database |
@@ -113,8 +140,13 @@ SPEF; the GDS is streamed by KLayout.
 ### The project's own checks
 
 `scripts/signoff.sh` runs `signoff run` on the bank and then on the top,
-and then the checks that the command does not make. Each fails on a missing
-file, a crash or an unread report.
+and the checks that the command does not make. Its bank phase (the bank's
+run and scan shift) needs only the bank's build, so `make signoff` runs it
+while the top is built; its top phase runs the top's sign-off (8 jobs)
+beside the own checks, and then sums up both phases. Each step keeps its
+log and a verdict file in `build/signoff_logs`, and a step with no verdict
+counts as failed. Each check fails on a missing file, a crash or an unread
+report.
 
 | Check | Command | Measures |
 |---|---|---|
@@ -125,26 +157,20 @@ file, a crash or an unread report.
 | physical | `openroad -no_init -no_splash -exit scripts/physical_metrics.tcl` | SLVT share, bank utilization, outlines, channels, clock insertion and skew at both levels |
 | power | `make power` (`BUILD_DIR` gives the routed levels) | idle against full-load power for the bank, the top and the engine, the specification's clock-group and idle tables, and static IR drop of the bank, the top and both together under the workload and the concurrent BIST run, with maps that mark the worst drop and name their load |
 
-## Open items
+## Layout of the repository
 
-Every miss stands in `signoff/pending` with its figure, and the run records
-`runs/first_full_pass.rst` to `runs/fourth_pass.rst` give the causes. The
-main ones are the following.
-
-- Clock slew at the top. Two leaf nets of run 14 (94 and 131 um wide) put
-  7 register clock pins over 60 ps at TT. Resizing their drivers in an ECO
-  step on the routed top brought them to 58.1 and 58.9 ps, but the step's
-  one router pass left five shorts that lvs found, so the step was taken
-  out of the flow.
-- The ECO stage's repair path has not been seen to end clean. On run 14
-  the timing ECO had nothing to repair. The router finds markers in any
-  routed database read back from disk (265 on the signed-off bank, about
-  1,200 over the top), which sign-off's routing check and deck pass, and a
-  round costs at least one router pass over the whole level (about 35
-  minutes at the top).
-- Top mutant 27 survives sign-off's mutant check. It changes a bank's BIST
-  fail bit only outside a BIST run, and sign-off's flattened netlist keeps
-  no net that a checker could bind to.
-- `make signoff` has not been timed from a clean checkout, and
-  `scripts/signoff.sh` has not been run as one invocation on run 14; its
-  sign-off runs and own checks ran one by one on the same build.
+| Path | Content |
+|---|---|
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), review table (`design_review.rst`) |
+| `rtl/` | SystemVerilog, one module per file; `sue_pkg.sv` holds sizes and the index mapping |
+| `models/` | the project's own simulation models of the two SRAM macros |
+| `tb/` | reference model and self-checking top-level bench |
+| `murphi/` | Murphi models of the register crossing and the bank pipeline (`make model`) |
+| `constraints/` | SDC by level and mode (`func`, `shift`, `mbist`) |
+| `flow/` | Yosys synthesis and the OpenROAD flow library, per-level settings |
+| `scripts/` | sign-off sequence, flat timing, physical metrics, power and IR checks (`power/`), floorplan check, lane clock report, pin table, run table, combiner trial |
+| `tests/scan/` | scan shift simulation of the final netlists |
+| `tests/xcheck/` | four-state Icarus check of the control outputs after reset |
+| `tests/bist/` | memory BIST simulation of the final netlists |
+| `signoff/` | sign-off configurations, the specification's locked limits, pending misses |
+| `runs/` | run table, run records and pictures |
