@@ -167,9 +167,9 @@ is closed.
      - power_check.rst, fourth_pass.rst
    * - P7
      - The ECO stage had not been seen to end clean.
-     - open
-     - The timing ECO had nothing to repair on runs 14 and 16. A step that resized three clock leaf drivers on the routed top, with only the changed nets rerouted, left five shorts after one router pass and was taken out. The forced round on the bank was stopped in its router's second pass by a memory guard and was not run again. On run 16 the ECO stage's extracted slack was read with 12 split clock nets partly annotated (their names clashed with instances); the final stage's reading after the renaming step (setup +48.6 ps, hold +0.2 ps) confirms that nothing needed repair.
-     - third_pass.rst, fourth_pass.rst, fifth_pass.rst
+     - closed
+     - The top's timing ECO had nothing to repair on runs 14 and 16, so a forced round ran on the routed bank of runs 13 and 15 (margins set above its slack): one cell swapped and one hold buffer on extracted parasitics, only the 4 nets on them rerouted by incremental global and detailed routing, 265 router markers before and the same 265 after (none new), 40 minutes on 10 threads. A clock ECO step on the routed top (fourth pass) had left five shorts after one router pass and was taken out.
+     - fourth_pass.rst, fifth_pass.rst (section 9)
    * - P8
      - Surviving mutants were argued, not tested.
      - closed except top 27

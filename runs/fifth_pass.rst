@@ -200,8 +200,10 @@ each into a folder of its own (``--out``):
 * bank, on 7612aef, 08:33 to 10:28, one job: SIGNOFF PASS with the release
   bars, 29 checks passed; mutants 2 of 2 items (the release counts the
   design's own bench alone).
-* top, on 8c7cbc7, from 10:04 on four jobs: not ended when this record was
-  written; its verdict is added below when it ends.
+* top, on 8c7cbc7, 10:04 to 12:25 on four jobs: SIGNOFF PASS with the
+  release bars, 30 checks passed (drc 8,467 s); mutants 2 of 2 items with
+  survivors 27, 28 and 32 noted (the release counts the design's own bench
+  alone).
 
 ``make handoff`` (two threads, 10:35 to 10:46) wrote the views of both
 levels from this build; section 7 lists each file with its size and
@@ -228,9 +230,39 @@ checksum. They are not a release.
 * Hold at FF is +0.2 ps on a scan shift hop in the crossbar
   (``read_pointer[0]`` to ``read_pointer[5]`` of crossbar bank 0, clocks 74
   ps apart, two hold buffers on the path).
-* The ECO stage's repair path has not been seen to end clean: there was
-  nothing to repair on runs 14 and 16, and the forced round on the bank was
-  not run again (its router needs about 20 GB beside the top's).
+* The ECO stage's repair path was seen to end clean only on the bank, in
+  the forced round of section 9; the top has had nothing to repair.
 * The route stage took 2 h 12 min, against 1 h 54 min in run 14: its second
   pass (52 minutes against 42) ran beside the bank's sign-off.
 * Top mutant 27 survives (``mutant_survivors.rst``).
+
+9 Forced ECO round on the bank
+------------------------------
+
+The top's timing ECO had nothing to repair on runs 14 and 16, so the ECO
+stage's repair path was shown on the bank. A scratch copy of the
+repository, whose flow library and ECO stage equal this commit's, held the
+bank's routed database and SPEF of run 13 (the same file as run 15's, by
+checksum). Its bank settings set the ECO margins above the routed slack
+(setup 95 ps against +90.7 ps, hold 10 ps against +7.7 ps), so that the
+stage had to repair. ``flow/stages/eco.tcl`` then ran as the flow runs it,
+on 10 threads, 11:19 to 11:59:
+
+* extracted slack read: setup +90.7 ps, hold +7.7 ps; the router's own
+  check found 265 markers in the routed database as read back from disk
+  (as on every routed database; sign-off passes them);
+* repair on the extracted parasitics: one cell swapped to a faster
+  threshold on the queue macro's read-gate enable (setup +95.5 ps) and one
+  hold buffer (hold +13.4 ps at FF);
+* the two cells legalized with every other cell locked, the wires of the 4
+  nets on them destroyed, incremental global routing, fill, and three
+  detailed-router passes (280, 264 and 262 markers, 34 minutes in all);
+* the router's check after: 265 markers, every one of them among the 265
+  found before, so no new marker (``router_violations 0``), and the stage
+  wrote its database.
+
+The round took 40 minutes, with a peak of 21.6 GB. An earlier try of it on
+two threads, beside the top's detailed route, was stopped by the memory
+guard in its router's second pass. The repaired bank was not taken further
+(final stage, GDS, sign-off): it was a demonstration of the stage, not a
+build.

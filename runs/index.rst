@@ -75,4 +75,5 @@ clean clone of commit 7612aef. Run 15 is the bank, with the netlist of run
 13 byte for byte. Run 16 is the top with wide clock nets split at the tree;
 it was built on 7612aef up to detailed routing and on 1e0a888 from its ECO
 stage on, and its sign-off ran on 8c7cbc7. Its figures are the final
-stage's. Both levels give SIGNOFF PASS in a whole sign-off run.
+stage's. Both levels give SIGNOFF PASS in a whole sign-off run, and also
+with ``--release``.

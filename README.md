@@ -14,9 +14,8 @@ each (40 in all).
 The design is **signed off at both levels** on one build: the bank's whole
 `signoff run` gives SIGNOFF PASS (run 15) and so does the top's (run 16),
 and the project's own checks (`scripts/signoff.sh`) pass on the same build.
-`signoff run --release` gives SIGNOFF PASS at the bank; the top's release
-run is recorded in `runs/fifth_pass.rst`, section 6. `signoff/pending`
-holds no row. The build is recorded in
+`signoff run --release` also gives SIGNOFF PASS at both levels on it.
+`signoff/pending` holds no row. The build is recorded in
 `runs/fifth_pass.rst`: it began as `make signoff` on a clean clone of
 commit 7612aef, and its top was taken from the ECO stage on by commit
 1e0a888 and signed off on commit 8c7cbc7 (section 1 of the record gives
@@ -72,12 +71,10 @@ Open:
   give the length of one: bank to views 42 minutes, top to GDS about 3 h 30
   min, the bank's sign-off beside the top's build, and the top's phase
   about 55 minutes.
-- The ECO stage's repair path has not been seen to end clean. On runs 14
-  and 16 the timing ECO had nothing to repair. The router finds markers in
-  any routed database read back from disk (265 on the signed-off bank,
-  about 1,200 over the top), which sign-off's routing check and deck pass,
-  and a round costs at least one router pass over the whole level (about
-  35 minutes at the top).
+- The ECO stage's repair path has been seen to end clean only in a forced
+  round on the bank (`runs/fifth_pass.rst`, section 9: two cells, four
+  nets rerouted, no new router marker, 40 minutes); the top has had
+  nothing to repair on runs 14 and 16.
 - Top mutant 27 survives sign-off's mutant check. It changes a bank's BIST
   fail bit only outside a BIST run, and sign-off's flattened netlist keeps
   no net that a checker could bind to.
