@@ -169,5 +169,6 @@ report.
 | `tests/scan/` | scan shift simulation of the final netlists |
 | `tests/xcheck/` | four-state Icarus check of the control outputs after reset |
 | `tests/bist/` | memory BIST simulation of the final netlists |
+| `tests/cases/`, `tests/fixtures/` | not present: every bench and check generates its own stimulus, and no test input comes from elsewhere |
 | `signoff/` | sign-off configurations, the specification's locked limits, pending misses |
 | `runs/` | run table, run records and pictures |
