@@ -22,12 +22,13 @@ timing reads each bank copy with the bank's netlist and parasitics.
 The ports, registers and every outcome seen at them are specified in the
 Cloncurry-SUE interface. These notes cover what the slice needs beyond them.
 
-Both levels are signed off on the build of the fifth pass (bank run 15,
-top run 16; the run record *Fifth pass*). The figures in these notes come
-from that build and its ``make handoff`` unless they name another run. The
-bank of run 15 has the netlist of runs 10 and 13 byte for byte. No release
-has been cut from a single clean ``make signoff`` yet, so the sizes and
-checksums of the views are those of that build's hand-off record.
+Both levels are signed off in release 1.0 (commit 22ef41d, bank run 17 and
+top run 18; the run record *Release 1.0*), built by one ``make signoff``
+on a clean clone. Its final netlists, databases and parasitics are the
+same files as those of the fifth pass (bank run 15, top run 16) but for
+the date in each SPEF header, so figures that name runs 15 and 16 hold for
+the release as well. The sizes and checksums of the views are those of the
+release build's hand-off record.
 
 
 2 Clocks and resets
@@ -317,13 +318,13 @@ bytes, SHA-256 checksum and the commit of the checkout that wrote it, marked
 ``-dirty`` when the working tree, untracked files included, differed from
 that commit.
 
-The views of both levels have been written by ``make handoff`` from the
-final databases of runs 15 and 16; the fifth pass's record lists each file
-with its size, checksum and commit. The bank's views of run 10, read in
-OpenSTA alone with the kit's SS libraries and the hand-off netlist, SPEF
-and func constraints, gave setup +90.7 ps and hold +38.2 ps, the final
-stage's figures at the slow corner; that reading was not repeated on run
-15 or on the top.
+The views of both levels were written by ``make handoff`` from the final
+databases of release 1.0 (runs 17 and 18); the run record *Release 1.0*
+lists each file with its size, checksum and commit. The bank's views of
+run 10, read in OpenSTA alone with the kit's SS libraries and the hand-off
+netlist, SPEF and func constraints, gave setup +90.7 ps and hold +38.2 ps,
+the final stage's figures at the slow corner; that reading was not
+repeated on a later run or on the top.
 
 
 8 Known limits
@@ -337,7 +338,7 @@ stage's figures at the slow corner; that reading was not repeated on run
 * The timing models hold no power data and no transition limit on their
   pins. The top's flow applies 320 ps to the nets that a bank drives.
 * One extraction corner serves every timing corner.
-* The engine's hold margin at FF is +0.2 ps on run 16 (a scan shift hop
+* The engine's hold margin at FF is +0.2 ps on runs 16 and 18 (a scan shift hop
   inside the crossbar), so any change of its parasitics or of the slice's
   clock arrival can break it.
 * The abstracts obstruct every occupied layer over the whole block, so the

@@ -87,8 +87,9 @@ run 16 gives the worse of the two halves).
    lane 0 hold, clknet_2_2_0 (split twice)                 11     78.6     63.5       38.0
 
 The worst clock pin of run 16 at TT by the same reading is 59.8 ps, on
-``clknet_leaf_7_clk``, whose two registers share the net with a delay
-buffer of the tree, so the step leaves it whole (54.1 ps on run 14).
+``clknet_leaf_7_clk``, whose two loads are clock gates of the drain's
+slots and share the net with a delay buffer of the tree, so the step
+leaves it whole (54.1 ps on run 14).
 Sign-off's figure is in section 5.
 
 3 make signoff
@@ -181,8 +182,10 @@ The second top phase (``bash scripts/signoff.sh top`` on 8c7cbc7, 10:04 to
 The worst clock slew that sign-off gives (45.4 ps) is lower than the
 project's own reading of section 2 (59.8 ps on ``clknet_leaf_7_clk``),
 which takes the worse of rise and fall at every clock pin of a non-buffer
-load with the typical libraries alone. The difference was not looked into;
-both are under the limit.
+load with the typical libraries alone. Both are under the limit. The
+difference is in the pins read: sign-off's slew items count 10,668 pins,
+the top's 10,668 flops, and leave out the 192 clock gates and the 8 banks,
+while the reading of section 2 takes them all (release record, section 4).
 
 The IR maps of this build are ``pictures/ir_run16_*.png``: the bank, the
 top alone and both levels together (``_combined``), VDD and VSS, under the

@@ -32,6 +32,8 @@ Run  Level  Commit   Stage reached  WNS ps  TNS ps   Hold   Overflow  DRC     Ar
 14   top    d5c5baf  GDS, sign-off  +54.0   0        +2.2   0         0       7,387           fourth_pass.rst
 15   bank   7612aef  GDS, sign-off  +90.7   0        +7.7   0         0       2,409           fifth_pass.rst
 16   top    1e0a888  GDS, sign-off  +48.6   0        +0.2   0         0       7,395           fifth_pass.rst
+17   bank   22ef41d  GDS, sign-off  +90.7   0        +7.7   0         0       2,409           release_1_0.rst
+18   top    22ef41d  GDS, sign-off  +48.6   0        +0.2   0         0       7,395           release_1_0.rst
 ===  =====  =======  =============  ======  =======  =====  ========  ======  ==============  ===================
 
 Run 1 gives the bank at 8, 16 and 24 combiner entries. Runs 2 and 3 read WNS
@@ -77,3 +79,8 @@ it was built on 7612aef up to detailed routing and on 1e0a888 from its ECO
 stage on, and its sign-off ran on 8c7cbc7. Its figures are the final
 stage's. Both levels give SIGNOFF PASS in a whole sign-off run, and also
 with ``--release``.
+
+Runs 17 and 18 are release 1.0: one ``make signoff NUM_CORES=14`` on a
+clean clone of commit 22ef41d, run to its end without a stop. Their final
+netlists, databases and parasitics are those of runs 15 and 16 file for
+file (the SPEF headers' dates aside), and so are their figures.

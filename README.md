@@ -9,49 +9,49 @@ top level, `sue_engine`, whose shared logic sits in a horizontal spine, and
 one hardened partition, `sue_bank`, placed eight times with five SRAM macros
 each (40 in all).
 
-![Top level of run 16 after detailed routing: eight banks around the spine, 0 router markers](runs/pictures/sue_engine_routed.png)
+![Top level of release 1.0 (run 18) after detailed routing: eight banks around the spine, 0 router markers](runs/pictures/sue_engine_routed.png)
 
-The design is **signed off at both levels** on one build: the bank's whole
-`signoff run` gives SIGNOFF PASS (run 15) and so does the top's (run 16),
-and the project's own checks (`scripts/signoff.sh`) pass on the same build.
-`signoff run --release` also gives SIGNOFF PASS at both levels on it.
-`signoff/pending` holds no row. The build is recorded in
-`runs/fifth_pass.rst`: it began as `make signoff` on a clean clone of
-commit 7612aef, and its top was taken from the ECO stage on by commit
-1e0a888 and signed off on commit 8c7cbc7 (section 1 of the record gives
-the sequence). Release 1.0, a single timed `make signoff` of one commit
-from a clean clone, has not been made yet.
+Release 1.0 is commit 22ef41d. One `make signoff NUM_CORES=14` on a clean
+clone of it built both levels from synthesis to GDS and signed them off:
+the bank's whole `signoff run` gives SIGNOFF PASS (run 17) and so does the
+top's (run 18), and the project's own checks (`scripts/signoff.sh`) pass on
+the same build. `signoff run --release` gives SIGNOFF PASS on the bank; the
+top's release run had not ended when this was written.
+`signoff/pending` holds no row. The release is recorded in
+`runs/release_1_0.rst`, and `doc/release_notes.rst` is its note. The
+build repeats the fifth pass (runs 15 and 16, `runs/fifth_pass.rst`): the
+final netlists, databases and parasitics of both levels are the same files
+except for the date in the SPEF header.
 
 The RTL is frozen at commit cfaeefd. A later change to `rtl/` needs a reason
 from a report, a review finding or a failing test, given in its commit.
 
 ## Targets and results
 
-Every figure below comes from the build of `runs/fifth_pass.rst` (bank run
-15 on the flow of 7612aef, byte for byte the netlist of run 13; top run 16,
-built on 7612aef and, from its ECO stage, on 1e0a888, signed off on
-8c7cbc7), unless the row names another record.
+Every figure below comes from release 1.0, the build of
+`runs/release_1_0.rst` (bank run 17 and top run 18, commit 22ef41d),
+unless the row names another record.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, WNS >= 0 | bank +90.7 ps, top +60.6 ps (sign-off, all modes) | runs 15 and 16 |
-| Hold at FF and SS, 8 ps uncertainty | >= 0 | bank +7.7 ps; top +0.2 ps at FF, +25.4 ps at SS (sign-off) | runs 15 and 16 |
-| Flat timing, top with eight banks | setup and hold >= 0 in every mode and corner | setup +61.2 ps (SS, func and mbist), hold +0.2 ps (FF, every mode) (own check) | run 16 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,176 ps, WNS >= 0 | bank +90.7 ps, top +60.6 ps (sign-off, all modes) | runs 17 and 18 |
+| Hold at FF and SS, 8 ps uncertainty | >= 0 | bank +7.7 ps; top +0.2 ps at FF, +25.4 ps at SS (sign-off) | runs 17 and 18 |
+| Flat timing, top with eight banks | setup and hold >= 0 in every mode and corner | setup +61.2 ps (SS, func and mbist), hold +0.2 ps (FF, every mode) (own check) | run 18 |
 | Register clock | 4,000 ps, asynchronous | +1,990.8 ps at SS | first_full_pass (run 7) |
-| Throughput, sustained workload | 8,000 pairs and 8,000 updates per 1,000 cycles | 8,000 and 8,000 (sign-off bench) | runs 15 and 16 |
-| Bank utilization | 52% (band 50 to 58%) | 54.1% after the clock tree and hold buffers (own check) | run 15 |
-| Die outline | about 2:1; at most 122,300 um2 (goal) | 477.4 x 256.0 um (1.86:1), 122,185 um2 with a 56 um spine (sign-off goal met) | run 16 |
-| Channels between partitions | at most 10 um | 8.3 um (own check) | run 16 |
-| Instances, without fill and taps | bank about 26,000, top about 15,000 (estimates) | bank 17,215; top 45,416 placed cells (own check) | runs 15 and 16 |
-| SLVT share | at most 35% of cells at each level | bank 6.0%, top 1.3%, 4.8% over all levels (own check) | runs 15 and 16 |
-| Layers | bank M1 to M6, top M1 to M7, M8 and M9 supply only | routed so; 0 router markers at both levels; the top's route stage 2 h 12 min on 14 threads | runs 15 and 16 |
-| Clock tree | skew and slew within sign-off's limits | every clock item passes at both levels; top: worst clock slew 45.4 ps against 60 ps at TT, port skew 42.4 ps against 58.8 ps at SS | runs 15 and 16 |
-| Static IR drop (workload) | bank 0.5%, top 1.9%, both levels 2.4% | bank 0.39% VDD, 0.31% VSS; top 1.12% VDD, 1.08% VSS (own check), 1.20% (sign-off); both levels 1.51% VDD, 1.40% VSS, 1.89% at 1.25 times peak (own check); estimates | runs 15 and 16 |
-| Static IR drop (concurrent BIST) | as above | bank 0.27% VDD, 0.31% VSS; top 0.79% VDD, 0.76% VSS; both levels 1.06% VDD, 1.07% VSS (own check) | runs 15 and 16 |
-| Memory BIST, March C- on 40 macros | about 2,600 cycles (3.1 us), shown on the final netlist | 2,594 cycles from the accepting edge to `mbist_done`, from the pin and the register port, every macro's stuck-at fault reported (final netlists, no delays) | runs 15 and 16 |
-| Idle power | at most 15% of full-load cell power | bank 4.93%; top with eight banks 8.88% (6.76 of 76.1 mW); the top's own cells 23.3%, not judged | runs 15 and 16 |
-| Line and branch coverage | 90% | bank 100% and 100%; top 100% and 99.7% (sign-off) | runs 15 and 16 |
-| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 with the checker build of the bench (top 27 survives) | runs 15 and 16; mutant_survivors |
+| Throughput, sustained workload | 8,000 pairs and 8,000 updates per 1,000 cycles | 8,000 and 8,000 (sign-off bench) | runs 17 and 18 |
+| Bank utilization | 52% (band 50 to 58%) | 54.1% after the clock tree and hold buffers (own check) | run 17 |
+| Die outline | about 2:1; at most 122,300 um2 (goal) | 477.4 x 256.0 um (1.86:1), 122,185 um2 with a 56 um spine (sign-off goal met) | run 18 |
+| Channels between partitions | at most 10 um | 8.3 um (own check) | run 18 |
+| Instances, without fill and taps | bank about 26,000, top about 15,000 (estimates) | bank 17,215; top 45,416 placed cells (own check) | runs 17 and 18 |
+| SLVT share | at most 35% of cells at each level | bank 6.0%, top 1.3%, 4.8% over all levels (own check) | runs 17 and 18 |
+| Layers | bank M1 to M6, top M1 to M7, M8 and M9 supply only | routed so; 0 router markers at both levels; the top's route stage 2 h 23 min on 14 threads, beside the bank's sign-off runs | runs 17 and 18 |
+| Clock tree | skew and slew within sign-off's limits | every clock item passes at both levels; top: worst clock slew 45.4 ps against 60 ps at TT, port skew 42.4 ps against 58.8 ps at SS | runs 17 and 18 |
+| Static IR drop (workload) | bank 0.5%, top 1.9%, both levels 2.4% | bank 0.39% VDD, 0.31% VSS; top 1.12% VDD, 1.08% VSS (own check), 1.20% (sign-off); both levels 1.51% VDD, 1.40% VSS, 1.89% at 1.25 times peak (own check); estimates | runs 17 and 18 |
+| Static IR drop (concurrent BIST) | as above | bank 0.27% VDD, 0.31% VSS; top 0.79% VDD, 0.76% VSS; both levels 1.06% VDD, 1.07% VSS (own check) | runs 17 and 18 |
+| Memory BIST, March C- on 40 macros | about 2,600 cycles (3.1 us), shown on the final netlist | 2,594 cycles from the accepting edge to `mbist_done`, from the pin and the register port, every macro's stuck-at fault reported (final netlists, no delays) | runs 17 and 18 |
+| Idle power | at most 15% of full-load cell power | bank 4.93%; top with eight banks 8.88% (6.76 of 76.1 mW); the top's own cells 23.3%, not judged | runs 17 and 18 |
+| Line and branch coverage | 90% | bank 100% and 100%; top 100% and 99.7% (sign-off) | runs 17 and 18 |
+| Mutants caught | 26 of 30, 14 of 20 in control | bank 30 of 30 and 20 of 20; top 29 of 30 and 20 of 20 with the checker build of the bench (top 27 survives) | runs 17 and 18; mutant_survivors |
 
 ## Closed and open
 
@@ -61,28 +61,24 @@ skew, flat timing with the eight banks, the own checks (scan shift
 through all 17 chains, four-state, netlist BIST, physical metrics, IR at
 peak and under BIST, idle power), the clock-group table, CI's early checks,
 and the top's clock slew, which the split of wide clock nets at the tree
-closed on the third attempt (`runs/fifth_pass.rst`, section 2). The review
+closed on the third attempt (`runs/fifth_pass.rst`, section 2), and release
+1.0 from one clean `make signoff` (`runs/release_1_0.rst`). The review
 items are listed with their cover in `doc/design_review.rst`.
 
 Open:
 
-- Release 1.0. The signed-off build was not one `make signoff` of one
-  commit from a clean clone (see above), so no release is cut. Its times
-  give the length of one: bank to views 42 minutes, top to GDS about 3 h 30
-  min, the bank's sign-off beside the top's build, and the top's phase
-  about 55 minutes.
 - The ECO stage's repair path has been seen to end clean only in a forced
   round on the bank (`runs/fifth_pass.rst`, section 9: two cells, four
   nets rerouted, no new router marker, 40 minutes); the top has had
-  nothing to repair on runs 14 and 16.
+  nothing to repair on runs 14, 16 and 18.
 - Top mutant 27 survives sign-off's mutant check. It changes a bank's BIST
   fail bit only outside a BIST run, and sign-off's flattened netlist keeps
   no net that a checker could bind to.
-- The flow does not stop on SPEF annotation warnings: in run 16's ECO
-  stage, 1,001 STA-1652 warnings (a net named like an instance) went by,
-  and the stage's extracted slack was not right for the registers on the
-  12 split clock nets. The final stage, after the renaming step, reads
-  them correctly.
+- The flow does not stop on SPEF annotation warnings: in the ECO stage
+  of runs 16 and 18, 1,001 STA-1652 warnings (a net named like an
+  instance) went by, and the stage's extracted slack was not right for
+  the registers on the 12 split clock nets. The final stage, after the
+  renaming step, reads them correctly.
 - The tree step (`flow/sue_engine/cts.tcl`) still names each split buffer
   and its net alike; the ECO step `flow/sue_engine/eco/net_names.tcl`
   renames the nets. Naming them apart in the tree step would rerun the
@@ -90,6 +86,14 @@ Open:
 - The top's hold margin at FF is +0.2 ps (final stage and flat timing), on
   a scan shift hop between two of the crossbar's read-pointer registers
   whose clocks arrive 74 ps apart: inside the limit, with no room.
+- Sign-off judges clock slew at the registers' clock pins only (10,668 at
+  the top, which has 10,668 flops). A TT reading on run 16 (whose layout
+  run 18 repeats), which also takes the clock gates' and the banks' clock
+  pins, gives 59.8 ps
+  against the 60 ps limit at the clock pin of a drain slot gate
+  (`clknet_leaf_7_clk`, which a tree buffer shares, so the split leaves
+  it whole). It is under the limit with 0.2 ps to spare; no check of the
+  project reads it.
 - The bank's placement still crowds its logic against the pin edge; the
   bank was not changed, since nothing else needed it.
 
