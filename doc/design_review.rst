@@ -143,8 +143,8 @@ is closed.
    * - P2
      - The top's pending rows had no routed top of the second pass to be judged on.
      - closed
-     - A whole sign-off run on the routed top of run 14 passed every check but clock slew (7 pins over 60 ps at TT, 65.8 ps, on two wide leaf nets). After two attempts (buffers moved to the middle of their loads; drivers resized on the routed top), the tree step now splits every clock net of two or more loads whose estimated slew exceeds 55 ps. Run 16's whole sign-off run gives SIGNOFF PASS, and ``signoff/pending`` holds no row.
-     - fourth_pass.rst, fifth_pass.rst (run 16), ``signoff/pending``
+     - A whole sign-off run on the routed top of run 14 passed every check but clock slew (7 pins over 60 ps at TT, 65.8 ps, on two wide leaf nets). After two attempts (buffers moved to the middle of their loads; drivers resized on the routed top), the tree step now splits every clock net of two or more loads whose estimated slew exceeds 55 ps. Run 16's whole sign-off run gives SIGNOFF PASS, and ``signoff/pending`` holds no row. Release 1.0 (run 18, one clean ``make signoff``) repeats it.
+     - fourth_pass.rst, fifth_pass.rst (run 16), release_1_0.rst (run 18), ``signoff/pending``
    * - P3
      - The ingress lane clock-gate enables had about 360 ps after ``ing_valid`` because the gates are clocked about 200 ps before their flops.
      - closed
@@ -153,13 +153,13 @@ is closed.
    * - P4
      - Flat timing with the eight banks had not been run on a routed top of the second pass.
      - closed
-     - Run on the routed tops of runs 14 and 16: every mode and corner meets setup and hold with the eight banks flat (run 16: setup +61.2 ps, hold +0.2 ps).
-     - fourth_pass.rst, fifth_pass.rst, ``scripts/flat_timing.tcl``
+     - Run on the routed tops of runs 14, 16 and 18: every mode and corner meets setup and hold with the eight banks flat (runs 16 and 18: setup +61.2 ps, hold +0.2 ps).
+     - fourth_pass.rst, fifth_pass.rst, release_1_0.rst, ``scripts/flat_timing.tcl``
    * - P5
      - The project's own checks (scan shift, four-state, physical metrics, IR and idle power) had not been run on a routed top of the second pass.
      - closed
-     - On run 14 one by one, and on run 16 as one ``scripts/signoff.sh`` phase: scan shift through all 17 chains, the four-state check, physical metrics, the netlist BIST, IR at peak and under BIST (both levels 1.51% VDD, 1.89% at 1.25 times peak) and idle power (8.88%) pass.
-     - fourth_pass.rst, fifth_pass.rst, power_check.rst, bist_gate.rst
+     - On run 14 one by one, and on runs 16 and 18 as one ``scripts/signoff.sh`` phase: scan shift through all 17 chains, the four-state check, physical metrics, the netlist BIST, IR at peak and under BIST (both levels 1.51% VDD, 1.89% at 1.25 times peak) and idle power (8.88%) pass.
+     - fourth_pass.rst, fifth_pass.rst, release_1_0.rst, power_check.rst, bist_gate.rst
    * - P6
      - The specification's clock-group table assumed more gating than the RTL has.
      - closed
