@@ -22,7 +22,7 @@ The following table gives the release's main results, from runs 17 and
 Item                               Bank (run 17)                   Top with eight banks (run 18)
 =================================  ==============================  =====================================
 Sign-off                           SIGNOFF PASS, 29 checks         SIGNOFF PASS, 30 checks
-``signoff run --release``          SIGNOFF PASS                    not ended at this writing
+``signoff run --release``          SIGNOFF PASS                    SIGNOFF PASS
 Own checks                         scan shift pass                 scan shift, four-state, netlist BIST,
                                                                    flat timing, physical, power pass
 Setup at SS, 1,176 ps              +90.7 ps                        +60.6 ps

@@ -50,7 +50,7 @@ top phase                 16:39-18:03  top sign-off SIGNOFF PASS, 30 checks (5,0
                                        own checks pass; summary 9 passed, 0 open, 0 failed
 top ``--release``         16:39:04     refused at once: it was started with ``--record``, and the
                                        command writes the record only in a run of its own
-top ``--release``         from 16:40   six jobs, beside the top phase; section 3
+top ``--release``         16:40-18:22  six jobs: SIGNOFF PASS with the release bars, 30 checks
 ``make handoff``          16:39-16:54  two threads; every view written, release record at 22ef41d
 ========================  ===========  =======================================================================
 
@@ -94,7 +94,10 @@ The summary of ``scripts/signoff.sh`` at the end of ``make signoff`` reads
 
 * bank, 15:45 to 17:46, one job: SIGNOFF PASS with the release bars, 29
   checks passed.
-* top, from 16:40 on six jobs: had not ended when this record was written.
+* top, 16:40 to 18:22 on six jobs, beside the top phase: SIGNOFF PASS with
+  the release bars, 30 checks passed (drc 6,173 s); mutants 2 of 2 items
+  with survivors 27, 28 and 32 noted (the release counts the design's own
+  bench alone).
 
 4 Against runs 15 and 16
 ------------------------

@@ -15,8 +15,8 @@ Release 1.0 is commit 22ef41d. One `make signoff NUM_CORES=14` on a clean
 clone of it built both levels from synthesis to GDS and signed them off:
 the bank's whole `signoff run` gives SIGNOFF PASS (run 17) and so does the
 top's (run 18), and the project's own checks (`scripts/signoff.sh`) pass on
-the same build. `signoff run --release` gives SIGNOFF PASS on the bank; the
-top's release run had not ended when this was written.
+the same build. `signoff run --release` gives SIGNOFF PASS at both levels
+on it.
 `signoff/pending` holds no row. The release is recorded in
 `runs/release_1_0.rst`, and `doc/release_notes.rst` is its note. The
 build repeats the fifth pass (runs 15 and 16, `runs/fifth_pass.rst`): the
