@@ -93,6 +93,50 @@ proc read_constraints {mode} {
   read_sdc $sdc
 }
 
+# Parasitics that name a net or pin the database lacks leave that net on
+# wire load estimates without an error, so any warning while reading, or
+# a loaded net without parasitics, stops the stage. Drivers whose nets
+# have no load are only counted.
+proc read_parasitics {spef args} {
+  utl::teeStringBegin
+  read_spef {*}$args $spef
+  set log [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line {^\[WARNING [^\]]+\].*$} $log]
+  if {[llength $warnings]} {
+    error "[llength $warnings] warnings reading $spef, the first: [lindex $warnings 0]"
+  }
+
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set report [utl::redirectStringEnd]
+  set drivers {}
+  set counts {}
+  foreach line [split $report \n] {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
+      lappend counts $count
+    } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+      lappend drivers $pin
+    } elseif {[string trim $line] ne ""} {
+      error "parasitic annotation report: unparsed line: $line"
+    }
+  }
+  if {[llength $counts] != 2 || [tcl::mathop::+ {*}$counts] != [llength $drivers]} {
+    error "parasitic annotation report of $spef is incomplete"
+  }
+  set loaded 0
+  foreach pin $drivers {
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      puts "unannotated loaded net [get_full_name $net], driver $pin"
+      incr loaded
+    }
+  }
+  if {$loaded} {
+    error "$loaded loaded nets have no parasitics in $spef"
+  }
+  puts [format "PARASITICS %s read, %d unloaded drivers without parasitics" $spef [llength $drivers]]
+}
+
 # ------------------------------------------------------------------
 # Stage databases
 # ------------------------------------------------------------------

@@ -373,12 +373,18 @@ proc scan_stitch_chains {level {report ""}} {
         set report build/$level/scan_chains.txt
     }
 
+    # Spare flops stay out of every chain.
     set flops {}
+    set spares 0
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
-            lappend flops $inst
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            continue
         }
+        lappend flops $inst
     }
+    puts "scan: $spares spare flops left out of the chains"
     if {![llength $flops]} {
         error "scan: no scan flops to stitch (run scan_swap_flops first)"
     }

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. lib common.tcl]
+source [file join [file dirname [info script]] .. lib clock.tcl]
 source [file join flow $block_name setup.tcl]
 reset_metrics
 open_stage_corners 3_place.odb
@@ -25,14 +26,30 @@ if {[info procs cts_before] ne ""} {
   cts_before
 }
 
+set cts_options {}
+if {[info exists cts_buffer_distance]} {
+  lappend cts_options -distance_between_buffers $cts_buffer_distance
+}
 repair_clock_inverters
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets \
-  -dont_use_dummy_load
+  -dont_use_dummy_load {*}$cts_options
 
+# The tree's buffers are legalized first: at the top the builder leaves
+# some over the banks, where no row is, and their wires would be read from
+# there.
+detailed_placement
+constrain_built_tree
+estimate_parasitics -placement
+repair_clock_slew
+
+# The level's own steps can load or move the tree's nets, so the slew
+# repair runs again after them.
 if {[info procs cts_after] ne ""} {
   cts_after
+  estimate_parasitics -placement
+  repair_clock_slew
 }
 
 constrain_built_tree

@@ -9,7 +9,7 @@ reset_metrics
 open_stage_corners 5_route.odb
 constrain_built_tree
 foreach corner {slow fast} {
-  read_spef -corner $corner [file join $build_dir 5_route.spef]
+  read_parasitics [file join $build_dir 5_route.spef] -corner $corner
 }
 
 # A block without margins of its own is repaired to zero slack.

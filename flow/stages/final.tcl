@@ -28,7 +28,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $build_dir 6_final.spef]
 foreach corner {slow fast} {
-  read_spef -corner $corner [file join $build_dir 6_final.spef]
+  read_parasitics [file join $build_dir 6_final.spef] -corner $corner
 }
 
 # ------------------------------------------------------------------

@@ -22,7 +22,7 @@ foreach corner {slow fast} {
   }
 }
 foreach corner {slow fast} {
-  read_spef -corner $corner [file join $build_dir 6_final.spef]
+  read_parasitics [file join $build_dir 6_final.spef] -corner $corner
 }
 set ::clock_tree_built 1
 read_constraints $mode

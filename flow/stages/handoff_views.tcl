@@ -23,7 +23,7 @@ read_liberty [file join $bank_views ${bank_master}_$corner.lib]
 
 # The parasitics are read ahead of the constraints, whose port budgets
 # count from the mean clock arrival at the registers.
-read_spef [file join $build_dir 6_final.spef]
+read_parasitics [file join $build_dir 6_final.spef]
 set ::clock_tree_built 1
 read_sdc [file join $::env(SDC_DIR) handoff ${block_name}_views.sdc]
 set_propagated_clock [all_clocks]

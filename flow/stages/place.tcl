@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] .. lib common.tcl]
 source [file join flow $block_name setup.tcl]
 source $::env(SCAN_TCL)
+source [file join [file dirname [info script]] .. lib spares.tcl]
 reset_metrics
 open_stage 2_floorplan.odb
 
@@ -25,7 +26,9 @@ if {[info exists place_bin_grid]} {
 global_placement -timing_driven {*}$placement_modes -density $place_density \
   -keep_resize_below_overflow 0
 
-# Chains are stitched by location once the flops have one.
+# Spares go in at their grid points once the logic has its place, and the
+# chains are stitched by location, without them.
+insert_spares
 scan_stitch_chains $block_name [file join $build_dir scan_chains.txt]
 
 # Port buffers

@@ -18,7 +18,7 @@ read_libraries $corner
 set ::clock_tree_built 1
 read_constraints views
 set_propagated_clock [all_clocks]
-read_spef [file join $build_dir 6_final.spef]
+read_parasitics [file join $build_dir 6_final.spef]
 
 # The arcs carry the bank's own clock tree; the top's tree then clocks
 # each bank early by that insertion delay.

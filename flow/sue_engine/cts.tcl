@@ -27,14 +27,8 @@
 # An early gate's clock is so taken later, which also gives the enable
 # path from ing_valid to that gate more time.
 #
-# Ahead of both, over every tree of the top, a net that drives two or
-# more loads other than the tree's buffers (registers, gates, macros or
-# banks) and whose estimated slew at the slow corner exceeds
-# clock_split_slew at any of them is split: its driving buffer is cloned
-# on the same input net, the loads are halved along the longer side of
-# their extent, and each buffer stands in the middle of its half. Both
-# halves keep the tree's depth, so the skew inside the leaf stays, while
-# each wire is about half as long. On the routed top of run 14 two such
+# Ahead of both, the stage mends every clock net over the clock-path
+# transition limit (flow/lib/clock.tcl). On the routed top of run 14 two
 # nets broke the 60 ps clock slew limit at TT (65.8 ps on a crossbar leaf
 # of 12 registers over 103 um behind a BUFx8, 63.5 ps on lane 0's hold
 # branch, 131 um wide). Read against their estimates at this stage (slow
@@ -48,16 +42,13 @@
 # from 490 to 575 ps after the tree and from 508 to 528 ps after these
 # steps (SS, placement parasitics). A buffer in front of half of a wide
 # leaf's registers was tried first and raised the skew inside a branch by
-# 40 ps, since only that half gained its delay; the split above clones
+# 40 ps, since only that half gained its delay; the split clones
 # the leaf's driver instead, at the same depth.
 
 set lane_leaf_span      40.0
 set lane_skew_tolerance 12.0
 set lane_balance_rounds 4
 set lane_buffer         BUFx4_ASAP7_75t_L
-set clock_split_slew    55.0
-set clock_split_loads   2
-set clock_split_rounds  2
 
 proc lane_gates {{kinds write}} {
   set gates {}
@@ -69,26 +60,6 @@ proc lane_gates {{kinds write}} {
     }
   }
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
-}
-
-proc clock_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc clock_input {inst} {
-  set master [[$inst getMaster] getName]
-  set pin [expr {[string match ICG* $master] ? "CLK" : "A"}]
-  return [$inst findITerm $pin]
-}
-
-proc is_clock_buffer {inst} {
-  set master [[$inst getMaster] getName]
-  expr {[string match BUF* $master] || [string match INV* $master]}
 }
 
 # Register clock pins and the leaf nets behind a gate: the nets whose
@@ -117,10 +88,6 @@ proc lane_branch {gate} {
   return [list $sinks $leaves]
 }
 
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
 proc sink_arrival {iterm} {
   get_property [get_pins [pin_name $iterm]] arrival_max_rise
 }
@@ -136,10 +103,6 @@ proc median {values} {
     return [lindex $values [expr {$n / 2}]]
   }
   expr {([lindex $values [expr {$n / 2 - 1}]] + [lindex $values [expr {$n / 2}]]) / 2.0}
-}
-
-proc iterm_location {iterm} {
-  [$iterm getInst] getLocation
 }
 
 # Moves a leaf net's driving buffer to the middle of its loads' extent,
@@ -197,127 +160,8 @@ proc report_lane_branches {title} {
   return $means
 }
 
-# Loads of a clock net other than the tree's own buffers, and its driver.
-proc clock_loads {net} {
-  set driver NULL
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm getIoType] eq "INPUT"} {
-      if {[is_clock_buffer [$iterm getInst]]} {
-        return [list $driver {}]
-      }
-      lappend loads $iterm
-    }
-  }
-  return [list $driver $loads]
-}
-
-proc worst_load_slew {loads} {
-  set worst 0.0
-  foreach iterm $loads {
-    set slew [get_property [get_pins [pin_name $iterm]] slew_max]
-    if {$slew ne "" && $slew > $worst} {
-      set worst $slew
-    }
-  }
-  return $worst
-}
-
-proc box_middle {iterms} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [iterm_location $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-       [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-}
-
-# Clones the net's driving buffer on its input net and moves the far half
-# of the loads, along the longer side of their extent, to the clone.
-proc split_clock_net {net driver loads index} {
-  set block [ord::get_db_block]
-  set xs {}
-  set ys {}
-  foreach iterm $loads {
-    lassign [iterm_location $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -command [list apply {{axis a b} {
-    expr {[lindex [iterm_location $a] $axis] - [lindex [iterm_location $b] $axis]}
-  }} $axis] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  set near [lrange $sorted 0 [expr {$half - 1}]]
-  set far  [lrange $sorted $half end]
-
-  set clone [odb::dbInst_create $block [$driver getMaster] clksplit_$index]
-  set new_net [odb::dbNet_create $block clksplit_$index]
-  $new_net setSigType CLOCK
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $new_net setNonDefaultRule [$net getNonDefaultRule]
-  }
-  [clock_input $clone] connect [[clock_input $driver] getNet]
-  [$clone findITerm Y] connect $new_net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $new_net
-  }
-  $driver setLocation {*}[box_middle $near]
-  $clone setLocation {*}[box_middle $far]
-  $clone setPlacementStatus PLACED
-  return $clone
-}
-
-proc split_wide_clock_nets {} {
-  global clock_split_slew clock_split_loads clock_split_rounds
-  set block [ord::get_db_block]
-  set index 0
-  for {set round 1} {$round <= $clock_split_rounds} {incr round} {
-    set nets {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK"} continue
-      lassign [clock_loads $net] driver loads
-      if {$driver eq "NULL" || ![is_clock_buffer $driver] ||
-          [llength $loads] < $clock_split_loads} continue
-      set slew [worst_load_slew $loads]
-      if {$slew > $clock_split_slew} {
-        lappend nets $net $driver $loads $slew
-      }
-    }
-    if {![llength $nets]} break
-    foreach {net driver loads slew} $nets {
-      set clone [split_clock_net $net $driver $loads $index]
-      puts [format "CLOCK split %s: %d loads, %.1f ps at the slow corner, %s cloned as %s" \
-        [$net getName] [llength $loads] $slew [[$driver getMaster] getName] [$clone getName]]
-      incr index
-    }
-    estimate_parasitics -placement
-    foreach {net driver loads slew} $nets {
-      lassign [clock_loads $net] driver near
-      puts [format "CLOCK split %s: now %.1f ps" [$net getName] [worst_load_slew $near]]
-    }
-  }
-  foreach net [$block getNets] {
-    if {[string match clksplit_* [$net getName]]} {
-      puts [format "CLOCK split %s: now %.1f ps" [$net getName] \
-        [worst_load_slew [lindex [clock_loads $net] 1]]]
-    }
-  }
-  write_metric clock_nets_split $index
-}
-
 proc cts_after {} {
   global lane_leaf_span lane_skew_tolerance lane_balance_rounds lane_buffer
-  constrain_built_tree
-  estimate_parasitics -placement
-  split_wide_clock_nets
   report_lane_branches tree
 
   # 1. Wide leaves

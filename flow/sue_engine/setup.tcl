@@ -58,6 +58,23 @@ set place_bin_grid    256
 set place_routability 0
 set scan_chain_count  17
 
+# Spares: 46 clusters of 20 cells along the spine, about 2% of the cells
+set spare_pitch       {20.0 27.0}
+set spare_row_width   4.0
+set spare_clock_port  clk
+set spare_tie_cell    TIELOx1_ASAP7_75t_L
+set spare_cluster [dict create \
+  INVx2_ASAP7_75t_L   4 \
+  BUFx2_ASAP7_75t_L   2 \
+  NAND2x1_ASAP7_75t_L 3 \
+  NOR2x1_ASAP7_75t_L  2 \
+  AO21x1_ASAP7_75t_L  1 \
+  OA21x2_ASAP7_75t_L  1 \
+  AO22x1_ASAP7_75t_L  2 \
+  XOR2x1_ASAP7_75t_L  1 \
+  SDFHx1_ASAP7_75t_L  2 \
+  TIEHIx1_ASAP7_75t_L 1]
+
 # ------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------
@@ -68,15 +85,31 @@ set cts_root_buffer      BUFx12_ASAP7_75t_L
 # in the spine, against the 60 ps that sign-off allows at the typical one.
 set cts_cluster_size     12
 set cts_cluster_diameter 20
+# Clock nets estimated over 70% of the constraints' clock-path transition
+# (57 ps at the slow corner) are split, or get a larger driver, after the
+# tree. On the top of release 1.0 the routed slew at the slow corner read
+# up to 1.48 times this estimate at a tree buffer's input, 1.20 at a flop
+# and 1.18 at a clock gate.
+set clock_split_fraction 0.7
+set clock_split_loads    2
+set clock_split_rounds   10
+set clock_move_distance  10.0
+set clock_drive_ladders {
+  {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+}
 # Setup read 35 ps worse after the second global route than at the repair
 # before it, at the ingress clock gates' enables.
 set setup_margin         30
 set hold_margin          15
-# The ECO after routing repairs misses on extracted parasitics. Each
-# round costs a pass of the detailed router over the whole top, so it
-# starts only on a real miss.
+# On release 1.0 this margin left 8 hold endpoints of the top under 5 ps
+# at FF, scan shift hops between leaves clocked up to 74 ps apart. The
+# ECO after routing repairs misses on extracted parasitics and any hold
+# under 5 ps. Each round costs passes of the detailed router over the
+# whole top; the top's own route ended after its seventh pass.
 set eco_setup_margin     0
-set eco_hold_margin      0
+set eco_hold_margin      5
+set eco_droute_iterations 8
 # The top's flops wait about 300 ps behind the banks' pins to match the
 # banks' own trees, and adjacent scan flops on gated and free branches
 # then need many small hold buffers.
