@@ -34,6 +34,13 @@ check_floorplan: $(BUILD_DIR)/$(BLOCK)/$(PLACE_DB)
 	cd $(CURDIR) && BLOCK=$(BLOCK) CHECK_DB=$(BUILD_DIR)/$(BLOCK)/$(PLACE_DB) \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# The table of spare cells, doc/spare_cells_BLOCK.rst, from the final database
+.PHONY: spares
+spares: $(BUILD_DIR)/$(BLOCK)/$(FINAL_DB)
+	cd $(CURDIR) && BLOCK=$(BLOCK) SPARE_DB=$(BUILD_DIR)/$(BLOCK)/$(FINAL_DB) \
+	  SPARE_TABLE=doc/spare_cells_$(BLOCK).rst \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/spare_table.tcl
+
 # ------------------------------------------------------------------
 # Levels
 # ------------------------------------------------------------------
@@ -111,7 +118,7 @@ bist_gate:
 
 .PHONY: help
 help:
-	@echo "targets: synth floorplan place groute views check_floorplan bank top model bench power signoff ci"
+	@echo "targets: synth floorplan place groute views check_floorplan spares bank top model bench power signoff ci"
 	@echo "         handoff (views of both levels, build/handoff), pins (doc/pins_BLOCK.rst)"
 	@echo "         bist_gate (BIST_TOP_NETLIST, BIST_BANK_NETLIST)"
 	@echo "         BLOCK=sue_bank|sue_engine NUM_CORES=$(NUM_CORES)"

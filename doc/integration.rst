@@ -250,7 +250,9 @@ engine 16              ``reg_clk``  the ``reg_clk`` domain alone                
 
 Within a chain, the flops of one clock net are stitched together, nearest
 first. The flow writes each chain's flops in order to
-``build/<level>/scan_chains.txt``.
+``build/<level>/scan_chains.txt``. The spare flops (section 6.3) are on no
+chain and are not in that list. Their scan inputs are tied low, so the
+lengths in the table count functional flops only.
 
 6.2 Memory BIST
 ---------------
@@ -270,6 +272,59 @@ fail bit in BIST_FAIL_LO and BIST_FAIL_HI, where bit 5k+m belongs to macro m
 of bank k. Every pair in the engine is lost and the table reads zero after
 a run. The registers and commands are specified in the Cloncurry-SUE
 interface, sections 5 to 7.
+
+
+6.3 Spare cells
+---------------
+
+Both levels hold spare cells for fixes made in metal alone. They stand in
+clusters on a regular grid over the whole logic area: 18 clusters of 18
+cells in a bank (four columns by five rows at about 18 um, the two points
+on the queue macro left out) and 46 clusters of 20 cells along the spine
+(23 columns by two rows at about 20 by 27 um, both ends included), about 2%
+of each level's placed cells. Each cluster holds the cells in the
+following table.
+
+=======================  ======  ======  =================================================
+Cell                     Bank    Top     Use
+=======================  ======  ======  =================================================
+``TIELOx1``              1       1       holds every input of the cluster low
+``TIEHIx1``              1       1       a constant 1 for a fix
+``INVx2``                3       4       inverter
+``BUFx2``                2       2       buffer, or a delay on a hold fix
+``NAND2x1``, ``NOR2x1``  2 each  3, 2    two-input gates
+``AO21x1``, ``OA21x2``   1 each  1 each  AND-OR and OR-AND gates
+``AO22x1``               2       2       with an inverter, a two-input multiplexer
+``XOR2x1``               1       1       parity and compare
+``SDFHx1``               2       2       scan flip-flop
+=======================  ======  ======  =================================================
+
+The kit has no two-input multiplexer cell, so the AO22 with one of the
+cluster's inverters stands in for one. The cells are named
+``spare_<cluster>_<index>``, index 0 being the cluster's tie-low cell, whose
+net ``spare_<cluster>_tie`` holds every input of the cluster, the flops'
+D, SI and SE pins included. Outputs are left open. The gates and tie nets
+are marked dont_touch, so that no repair or optimisation resizes, moves or
+removes them. The spare flops take their clock from the nearest leaf of the
+clock tree, since a flop with a tied clock would be an unclocked register,
+and are on no scan chain (section 6.1). The table of spare cells of each
+level lists every spare with its cell, cluster and place, and is generated
+from the final database by ``make spares``.
+
+A metal-only fix uses the spares as follows.
+
+1. Choose the cluster nearest the logic to be changed, and the cells that
+   the change needs.
+2. On a copy of the final database, disconnect each chosen cell's inputs
+   from the tie net and connect them, and the outputs, to the nets of the
+   change. A spare flop keeps its clock, and its D pin is moved to the new
+   logic.
+3. Route the touched nets again incrementally (global route with
+   ``-start_incremental`` and ``-end_incremental``, after removing each
+   touched net's wiring, then detailed route), with no cell moved or added.
+4. Run sign-off with a ``[frozen]`` section that names the final database
+   of the release as its start and keeps ``base_layers``, which proves
+   that the cells, their places and the fill are unchanged.
 
 
 7 Hand-off views

@@ -496,14 +496,23 @@ proc scan_loads {net} {
   return $loads
 }
 
+# Spare flops (spare_*) belong on no chain. They are counted apart from the
+# functional flops, which the chains together must cover.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
 
-set chained 0
+set chained [dict create]
+set stitched_spares {}
 set complete 0
 set chain_errors {}
 set first_stage_ends {}
@@ -534,6 +543,11 @@ foreach bterm [$block getBTerms] {
         set last [lindex $load 1]
         set last_name [$last getName]
         incr length
+        if {[string match spare_* $last_name]} {
+          lappend stitched_spares "$last_name (chain $index)"
+        } else {
+          dict set chained $last 1
+        }
         set net [[$last findITerm QN] getNet]
       }
       block {
@@ -545,7 +559,6 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
-  incr chained $length
   if {$reached eq "scan_out\[$index\]"} {
     incr complete
   } elseif {$reached ne ""} {
@@ -564,7 +577,10 @@ set chains [dict get $target chains]
 check chain_setting [expr {$scan_chain_count == $chains}] "flow expects $scan_chain_count chains, plan $chains"
 check chain_count [expr {$complete == $chains && $input_count == $chains}] \
   "$complete of $chains chains run from scan_in to scan_out ($input_count scan inputs)"
-check chain_flops [expr {$chained == $scan_flops && $scan_flops > 0}] "$chained of $scan_flops scan flops on chains"
+check chain_flops [expr {[dict size $chained] == $scan_flops && $scan_flops > 0}] \
+  "[dict size $chained] of $scan_flops functional scan flops on chains"
+check spare_flops [expr {[llength $stitched_spares] == 0}] \
+  "[llength $stitched_spares] of $spare_flops spare flops on chains [lrange $stitched_spares 0 3]"
 check chain_shape [expr {[llength $chain_errors] == 0}] "[llength $chain_errors] faults [lrange $chain_errors 0 3]"
 check first_stage [expr {[llength $first_stage_ends] == 0}] \
   "[llength $first_stage_ends] chains end on a synchronizer's first stage [lrange $first_stage_ends 0 3]"

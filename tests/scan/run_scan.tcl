@@ -185,20 +185,37 @@ if {$level eq "sue_engine"} {
   set bank_flops {}
 }
 
-# A bank's chains cover its scan flops once each.
+# The chains cover every functional scan flop once and no spare flop
+# (spare_*), which the flow leaves off the chains.
+set spare_total 0
 proc check_cover {what chains flops} {
+  global spare_total
+  set functional 0
+  set spares 0
+  dict for {name type} $flops {
+    if {[string match spare_* $name]} {
+      incr spares
+    } else {
+      incr functional
+    }
+  }
   set listed 0
   dict for {chain names} $chains {
     foreach name $names {
       if {![dict exists $flops $name]} {
         fail "$what chain$chain: $name is not a scan flop of the netlist"
       }
+      if {[string match spare_* $name]} {
+        fail "$what chain$chain: $name is a spare flop, which belongs on no chain"
+      }
       incr listed
     }
   }
-  if {$listed != [dict size $flops]} {
-    fail "$what: the chains hold $listed flops and the netlist [dict size $flops] scan flops"
+  puts "cover $what: $listed of $functional functional scan flops on the chains, $spares spare flops off the chains"
+  if {$listed != $functional} {
+    fail "$what: the chains hold $listed flops and the netlist $functional functional scan flops"
   }
+  incr spare_total $spares
 }
 
 set top_names {}
@@ -437,5 +454,5 @@ puts ""
 if {$failed} {
   fail "$level: $failed of $chain_count chains, $simulator, [elapsed $started] s"
 }
-puts "SCAN PASS: $level, $chain_count chains, $flop_count flops, [dict size $runs] runs, $simulator, [elapsed $started] s"
+puts "SCAN PASS: $level, $chain_count chains, $flop_count flops, $spare_total spare flops off the chains, [dict size $runs] runs, $simulator, [elapsed $started] s"
 exit 0
