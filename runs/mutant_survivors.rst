@@ -137,10 +137,86 @@ nets were undriven, and the run with no mutant failed in
 
 The checker was taken out again. Mutant 27 changes only ungated flops between
 bank 4's compare and the BIST controller, so no port, clock gate or macro pin
-of the flattened top shows it, and it stays a miss at the top. Read from the
-RTL, it reaches no port either, because every run clears the bank's fail bits
-at its start and captures them before the clear at its end. No proof of this
-was run.
+of the flattened top shows it, and it stays a miss at the top. Sign-off's
+release run lists it in its ``mutants/mutants.csv`` as::
+
+   27,all,survived,,"rtl/sue_bank_table.sv:171: bit 0 of a constant inverted in 'if (clear) begin', in the logic of u_bank4.u_table.bist_queue_d"
+
+Its mutated netlist applies the change as ``1'h0 ^ on[27]`` in the clear arm
+of bank 4's mux for ``bist_queue_d``, where ``on`` is set by
+``+signoff_mutant=27``, so the flop loads 1 in place of 0 under ``clear``.
+Sign-off's own equivalence proof of the whole flattened top (dprove, then pdr)
+stopped undecided at its CPU limit, and sign-off counts the mutant as a
+survivor.
+
+A proof on a cut of the top now shows that no output of ``sue_engine`` differs
+with it. ``bash tests/formal/run_mutant27.sh`` copies the RTL into its build
+folder, sets the constant on line 176 of ``sue_bank_table.sv`` to ``1'b1``
+and builds a cut of each copy with ``tests/formal/sue_cut27.tcl``, which reads
+the RTL with sign-off's options.
+In the flattened top the forward cone of bank 4's ``bist_queue_d`` holds
+exactly eight registers (bank 4's ``bist_fail``, column 0's
+``bist_fail_seen``, ``mid_bist_fail``, ``west_bist_fail``, the controller's
+``fail`` and ``fail_bits``, ``core_rdata`` and ``reg_rdata``) and reaches only
+``mbist_fail`` and ``reg_rdata``. The cut removes banks 0 to 3 and 5 to 7, the
+ingress, crossbar, drain and sequencer, and in bank 4 the combiner, queue,
+macros, adder and clock gates. No input of a removed instance lies in the
+cone. Their outputs and the gated register ``background_d`` become inputs
+that the miter (``tests/formal/sue_mutant27_miter.sv``) shares between the
+copies, and these take every value that the removed logic could drive. The
+cut keeps the reset tree, the BIST controller, the spine relay and return
+registers, the column controls, bank 4's boundary registers and BIST compare,
+the register file and the register block, 77 registers in each copy, and the
+two cuts differ only in that mux.
+
+``tests/formal/mutant27.sby`` proves the miter by k-induction on smtbmc z3
+with ``clk`` and ``reg_clk`` both free. Both copies start in one arbitrary
+state and see ``rst_n`` low for the first two ``clk`` edges. The invariant
+pairs every other register of the copies and ties the difference to the
+controller. A difference in the queue compare flag, or in fail bit 24 on its
+way back, may stand only in IDLE, CLEAR or the first cycles of element 0 (up
+to address 0, 2, 3, 4 and 5 along the path), while the run's own clear is
+still on its way to bank 4. The capture in SETTLE never sees it.
+
+The runs of ``bash tests/formal/run_mutant27.sh --demo`` are given in the
+following table. The last three must fail, and the script exits with 0 only
+when every run gives its verdict.
+
+============  ===================================================  =======  =====
+Task          Miter                                                Verdict  Time
+============  ===================================================  =======  =====
+prove         mutant 27                                            PASS     8 s
+exposed       mutant 27, bank 4's fail bits compared as well       FAIL     5 s
+no_invariant  mutant 27, invariant left out                        UNKNOWN  6 s
+visible       ``bist_queue_d <= ~bist_queue_r`` in place of it     FAIL     139 s
+============  ===================================================  =======  =====
+
+The proof and the demo end with these lines::
+
+   [mutant27_prove] summary: engine_0 (smtbmc z3) returned pass for basecase
+   [mutant27_prove] summary: engine_0 (smtbmc z3) returned pass for induction
+   [mutant27_prove] summary: successful proof by k-induction.
+   MUTANT27 PASS: mutant 27 changes no output of the cut (proof PASS)
+   [mutant27_exposed] summary:   failed assertion sue_mutant27_miter._witness_.check_2590 at sue_mutant27_miter.sv:269.7-269.30 step 3
+   [mutant27_no_invariant] summary: engine_0 (smtbmc z3) returned FAIL for induction
+   [mutant27_visible] summary:   failed assertion sue_mutant27_miter._witness_.check_2660 at sue_mutant27_miter.sv:296.7-296.46 step 11
+
+In the exposed run bank 4's fail bits read 10000 in the mutant and 00000 in
+the original two edges after the start. The visible mutant breaks the
+invariant in a reachable state, with the queue compare flag differing at
+address 1 of element 0. The script takes 23 s, and 173 s with the demo.
+
+The proof holds only after a core reset. Without the two edges of ``rst_n``
+low, a start with bank 4's ``bist_end_q`` high and the controller in SETTLE
+gives different fail bits at step 11, a state that no reset chip reaches. The
+visible mutant was not carried to ``mbist_fail`` itself, because a March C-
+run takes about 2,590 ``clk`` cycles and bounded model checking came nowhere
+near that depth (abc bmc3 reached frame 170 in 29 minutes on a first,
+single-clock form of the miter). The cone and the cut rest on Yosys's reading
+of the RTL, as sign-off's mutants do, and the synchronizers are modelled as
+plain flops. The script is not run by CI or ``make signoff``, and the counts
+of section 4 are unchanged, because sign-off still counts mutant 27 as a
+survivor.
 
 4 Results
 ---------
@@ -169,8 +245,9 @@ now caught by the checker build's idle run.
 
 All runs of the bench pass with no mutant at either level, in 13.4 s together
 at the bank's run. At a release, bank mutants 2 and 21 and top mutant 28 fall
-back to survivors with 27. Mutants 2, 21, 27 and 32 change a register's value,
-so no equivalence proof can stand for them. Mutant 28 changes only the
+back to survivors with 27. Mutants 2, 21 and 32 change a register's value,
+so no equivalence proof can stand for them. Mutant 27 changes one as well, and
+section 3 proves that no output of the top shows it. Mutant 28 changes only the
 activity of a clock gate and could be proved equivalent, which was not done.
 The gate-level runs of sign-off were not repeated with the longer pipeline and
 commands runs.
