@@ -3,8 +3,8 @@
 # signoff.sh [bank|top|all]
 # Sign-off of both levels and the project's own checks
 #
-#   bank  the bank's sign-off run and its scan shift; needs only the bank's
-#         build, so make signoff runs it while the top is built
+#   bank  the bank's sign-off run, its scan shift and clock slew; needs only
+#         the bank's build, so make signoff runs it while the top is built
 #   top   the top's sign-off run, with the own checks of the top and of the
 #         whole design beside it; then the summary of both phases
 #   all   bank, then top (the default)
@@ -24,8 +24,8 @@ LOG_DIR="$BUILD_DIR/signoff_logs"
 PHASE="${1:-all}"
 mkdir -p "$LOG_DIR"
 
-BANK_STEPS="bank_signoff scan_bank"
-TOP_STEPS="top_signoff scan_top xcheck bist_gate flat_timing physical power"
+BANK_STEPS="bank_signoff scan_bank clock_slew_bank"
+TOP_STEPS="top_signoff scan_top xcheck bist_gate flat_timing physical clock_slew_top power"
 
 # A step's log is kept whole; its verdict and time go to NAME.verdict.
 run_step() {
@@ -55,6 +55,8 @@ run_step() {
 bank_phase() {
   run_step bank_signoff signoff run signoff/sue_bank.toml -j "$BANK_SIGNOFF_JOBS"
   run_step scan_bank    tclsh tests/scan/run_scan.tcl sue_bank
+  run_step clock_slew_bank env BUILD_DIR="$BUILD_DIR" CLOCK_SLEW_LEVELS=bank \
+                           openroad -no_init -no_splash -exit scripts/clock_slew.tcl
 }
 
 # The top's levels check reads the bank's run, so the bank phase ends first.
@@ -69,6 +71,8 @@ top_phase() {
                            --bank-netlist "$BUILD_DIR/sue_bank/6_final.v" --build "$BUILD_DIR/bist"
     run_step flat_timing sta -no_init -no_splash -exit scripts/flat_timing.tcl
     run_step physical    openroad -no_init -no_splash -exit scripts/physical_metrics.tcl
+    run_step clock_slew_top env BUILD_DIR="$BUILD_DIR" CLOCK_SLEW_LEVELS=top \
+                          openroad -no_init -no_splash -exit scripts/clock_slew.tcl
   ) &
   local checks_pid=$!
   run_step power python3 scripts/power/power_checks.py idle ir --build-dir "$BUILD_DIR"
