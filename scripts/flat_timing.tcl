@@ -5,10 +5,11 @@
 
 # Run from the repository root as 'sta -no_init -no_splash -exit
 # scripts/flat_timing.tcl'. Exits 1 on any negative slack, missing file,
-# link error or unannotated net.
+# link error, unannotated net or register without its active clock edge.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 cd $root
+source scripts/clock_gate_views.tcl
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -24,7 +25,8 @@ proc setting {name default} {
 set build_dir    [setting BUILD_DIR build]
 set platform_dir [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 
-# A parasitics path may hold {corner}, as sign-off's parasitics/{corner}.spef.
+# A parasitics path may hold {corner} (slow, fast) or {process} (SS, FF),
+# as sign-off's parasitics/{process}.spef.
 set top_netlist  [setting FLAT_TOP_NETLIST  $build_dir/sue_engine/6_final.v]
 set bank_netlist [setting FLAT_BANK_NETLIST $build_dir/sue_bank/6_final.v]
 set top_spef     [setting FLAT_TOP_SPEF     $build_dir/sue_engine/6_final.spef]
@@ -34,6 +36,16 @@ set all_corners  {slow fast}
 set all_modes    {func shift mbist}
 set corners      [setting FLAT_CORNERS $all_corners]
 set modes        [setting FLAT_MODES   $all_modes]
+
+# The SEQ views are read from copies in the report folder whose clock gates
+# pass the clock in shift. FLAT_SEQ_VIEWS=stock reads the kit's own files,
+# on which shift mode must fail.
+set seq_views    [setting FLAT_SEQ_VIEWS corrected]
+set view_dir     [file join $report_dir liberty]
+if {$seq_views ni {corrected stock}} {
+  puts "FAIL FLAT_SEQ_VIEWS is $seq_views, neither corrected nor stock"
+  exit 1
+}
 
 set top_design   sue_engine
 set bank_design  sue_bank
@@ -61,7 +73,8 @@ proc cell_libraries {corner} {
 }
 
 proc corner_path {path corner} {
-  return [string map [list "{corner}" $corner] $path]
+  set process [dict get {slow SS fast FF} $corner]
+  return [string map [list "{corner}" $corner "{process}" $process] $path]
 }
 
 proc mode_constraints {mode} {
@@ -105,8 +118,12 @@ if {[info exists ::env(FLAT_SESSION)]} {
   # Libraries and netlists
   # ------------------------------------------------------------------
 
+  set libraries [cell_libraries $corner]
+  if {$seq_views eq "corrected" && [catch {write_clock_gate_views $libraries $view_dir} libraries]} {
+    give_up "clock-gate views: $libraries"
+  }
   suppress_msg 1212
-  foreach file [cell_libraries $corner] {
+  foreach file $libraries {
     read_liberty $file
   }
   # A port that the top connects and the bank lacks is only a warning to
@@ -305,14 +322,147 @@ if {[info exists ::env(FLAT_SESSION)]} {
   set hold_violations  [sta::endpoint_violation_count min]
 
   progress "timing updated"
+
+  # A register that a clock reaches only on its inactive edge has no check
+  # at all and still counts as clocked above. Its active edge is that of
+  # its clock-to-output or check arcs.
+  set edgeless {}
+  set undecided {}
+  foreach pin $clocked {
+    set vertex [lindex [$pin vertices] 0]
+    set active ""
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] in {"Reg Clk to Q" setup hold}} {
+        set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+        break
+      }
+    }
+    $edges finish
+    if {$active eq ""} {
+      lappend undecided [get_full_name $pin]
+      continue
+    }
+    foreach min_max {min max} {
+      set paths [$vertex path_iterator $active $min_max]
+      set arrives [$paths has_next]
+      $paths finish
+      if {!$arrives} {
+        lappend edgeless [get_full_name $pin]
+        break
+      }
+    }
+  }
+  if {[llength $undecided]} {
+    give_up "[llength $undecided] register clock pins have no clock-to-output or check arc, the first: [lrange $undecided 0 4]"
+  }
+  if {[llength $edgeless]} {
+    puts "[llength $edgeless] register clock pins without their active edge, the first: [lrange $edgeless 0 4]"
+  }
+  progress "active edges"
   set timing_report $report_base.timing.rpt
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $timing_report
   report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $timing_report
 
   progress "reports written"
-  puts [format "FLAT_RESULT %s %s %.1f %.1f %d %.1f %.1f %d %d %d %d %d" $corner $mode \
+
+  # ------------------------------------------------------------------
+  # Hold inside each level
+  # ------------------------------------------------------------------
+
+  # Named path groups hold the paths inside one bank and those inside the
+  # top, so that each group's worst path is found even where a path across
+  # a bank's edge is worse at the same endpoint. Paths that cross stay in
+  # their clock's group. The groups are made after the reports above, which
+  # keep one group per clock.
+  set top_cells {}
+  set children [[sta::top_instance] child_iterator]
+  while {[$children has_next]} {
+    set inst [$children next]
+    if {[$inst is_leaf]} {
+      lappend top_cells $inst
+    }
+  }
+  $children finish
+  group_path -name level_top -from [concat $top_cells [all_inputs]] -to [concat $top_cells [all_outputs]]
+  foreach bank $bank_names {
+    set bank_cells [get_cells $bank/*]
+    group_path -name level_$bank -from $bank_cells -to $bank_cells
+  }
+
+  proc pin_level {pin} {
+    global bank_names
+    set head [lindex [split [get_full_name $pin] /] 0]
+    return [expr {$head in $bank_names ? $head : "top"}]
+  }
+
+  # Clock latency at the pin that launched the path, or the arrival at an
+  # input port, relative to the launching edge.
+  proc launch_arrival {end} {
+    set start [get_property $end startpoint]
+    set clock [get_property $end startpoint_clock]
+    set vertex [lindex [$start vertices] 0]
+    set arrival ""
+    set edges [$vertex in_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] ne "Reg Clk to Q"} {
+        continue
+      }
+      set transition [[lindex [$edge timing_arcs] 0] from_edge_name]
+      set mark [expr {$transition eq "rise" ? "^" : "v"}]
+      set paths [[lindex [[$edge from_pin] vertices] 0] path_iterator $transition min]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[lindex [$path tag] 3] eq [get_name $clock] && [lindex [$path tag] 4] eq $mark} {
+          set time [expr {[$path arrival] - [$clock time $transition]}]
+          if {$arrival eq "" || $time < $arrival} {
+            set arrival $time
+          }
+        }
+      }
+      $paths finish
+    }
+    $edges finish
+    if {$arrival eq ""} {
+      set arrival [[[$end path] start_path] arrival]
+    }
+    return $arrival
+  }
+
+  set level_worst {}
+  foreach end [sta::find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] {
+    set start_level [pin_level [get_property $end startpoint]]
+    set end_level [pin_level [$end pin]]
+    if {$start_level ne $end_level} {
+      set level crossing
+    } elseif {$start_level eq "top"} {
+      set level top
+    } else {
+      set level bank
+    }
+    if {![dict exists $level_worst $level] || [$end slack] < [[dict get $level_worst $level] slack]} {
+      dict set level_worst $level $end
+    }
+  }
+  foreach level {bank top crossing} {
+    if {![dict exists $level_worst $level]} {
+      puts "FLAT_HOLD $corner $mode $level none"
+      continue
+    }
+    set end [dict get $level_worst $level]
+    puts [format "FLAT_HOLD %s %s %s %.1f %s %.1f %s %.1f %s %s" $corner $mode $level \
+      [expr {[$end slack] * 1e12}] \
+      [get_name [get_property $end startpoint_clock]] [expr {[launch_arrival $end] * 1e12}] \
+      [get_name [$end target_clk]] [expr {[$end target_clk_delay] * 1e12}] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [$end pin]]]
+  }
+  progress "hold by level"
+
+  puts [format "FLAT_RESULT %s %s %.1f %.1f %d %.1f %.1f %d %d %d %d %d %d" $corner $mode \
     $setup_wns $setup_tns $setup_violations $hold_wns $hold_tns $hold_violations \
-    $unannotated $partial $unclocked $bank_registers]
+    $unannotated $partial $unclocked $bank_registers [llength $edgeless]]
   exit 0
 }
 
@@ -349,7 +499,7 @@ proc start_session {corner mode} {
 }
 
 proc session_output {pipe} {
-  global running results errors report_dir
+  global running results errors report_dir level_paths
   lassign [dict get $running $pipe] corner mode log start output
   set text [read $pipe]
   puts -nonewline $log $text
@@ -365,8 +515,11 @@ proc session_output {pipe} {
   set seconds [expr {[clock seconds] - $start}]
   if {[regexp -line {^FLAT_ERROR \S+ \S+ (.*)$} $output -> reason]} {
     lappend errors "$corner $mode: $reason"
-  } elseif {!$status && [regexp -line {^FLAT_RESULT \S+ \S+ (.*)$} $output -> figures]} {
+  } elseif {!$status && [regexp -line {^FLAT_RESULT \S+ \S+ (.*)$} $output -> figures] && [llength $figures] == 11} {
     dict set results $corner $mode [concat $figures $seconds]
+    foreach {line level path} [regexp -all -inline -line {^FLAT_HOLD \S+ \S+ (\S+) (.*)$} $output] {
+      dict set level_paths $corner $mode $level $path
+    }
   } else {
     lappend errors "$corner $mode: the session ended without a result ($message), see [file join $report_dir ${corner}_$mode.log]"
   }
@@ -375,6 +528,7 @@ proc session_output {pipe} {
 }
 
 set running {}
+set level_paths {}
 while {[llength $queue] || [dict size $running]} {
   while {[llength $queue] && [dict size $running] < $jobs} {
     start_session {*}[lindex $queue 0]
@@ -391,8 +545,8 @@ set failures $errors
 puts ""
 puts "Flat timing of $top_design with [llength $bank_names] instances of $bank_design (ps)"
 puts ""
-set header [format "%-6s %-6s %10s %12s %7s %10s %12s %7s %8s %8s %8s %7s" \
-  mode corner setup_wns setup_tns failing hold_wns hold_tns failing unannot partial unclock seconds]
+set header [format "%-6s %-6s %10s %12s %7s %10s %12s %7s %8s %8s %8s %8s %7s" \
+  mode corner setup_wns setup_tns failing hold_wns hold_tns failing unannot partial unclock edgeless seconds]
 puts $header
 puts [string repeat - [string length $header]]
 foreach mode $modes {
@@ -402,10 +556,10 @@ foreach mode $modes {
       continue
     }
     lassign [dict get $results $corner $mode] setup_wns setup_tns setup_failing \
-      hold_wns hold_tns hold_failing unannotated partial unclocked bank_registers seconds
-    puts [format "%-6s %-6s %10.1f %12.1f %7d %10.1f %12.1f %7d %8d %8d %8d %7d" \
+      hold_wns hold_tns hold_failing unannotated partial unclocked bank_registers edgeless seconds
+    puts [format "%-6s %-6s %10.1f %12.1f %7d %10.1f %12.1f %7d %8d %8d %8d %8d %7d" \
       $mode $corner $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing \
-      $unannotated $partial $unclocked $seconds]
+      $unannotated $partial $unclocked $edgeless $seconds]
     if {$setup_wns < 0} {
       lappend failures "$mode $corner: setup slack $setup_wns ps at $setup_failing endpoints"
     }
@@ -418,11 +572,41 @@ foreach mode $modes {
     if {$unclocked} {
       lappend failures "$mode $corner: $unclocked register clock pins reached by no clock"
     }
+    if {$edgeless} {
+      lappend failures "$mode $corner: $edgeless register clock pins get no active clock edge"
+    }
     if {!$bank_registers} {
       lappend failures "$mode $corner: no register inside a bank is clocked"
     }
   }
 }
+puts ""
+puts "Worst hold path inside each level (ps): inside one bank, inside the top, and across a bank's edge"
+puts ""
+set header [format "%-6s %-6s %-8s %8s  %-8s %8s  %-8s %8s  %s" \
+  corner mode level slack launch arrival capture arrival "startpoint -> endpoint"]
+puts $header
+puts [string repeat - [string length $header]]
+foreach corner $corners {
+  foreach mode $modes {
+    if {![dict exists $results $corner $mode]} {
+      continue
+    }
+    foreach level {bank top crossing} {
+      if {![dict exists $level_paths $corner $mode $level] ||
+          [llength [dict get $level_paths $corner $mode $level]] != 7} {
+        puts [format "%-6s %-6s %-8s %s" $corner $mode $level "no path"]
+        lappend failures "$mode $corner: no hold path found for the level $level"
+        continue
+      }
+      lassign [dict get $level_paths $corner $mode $level] slack launch launch_arrival \
+        capture capture_arrival startpoint endpoint
+      puts [format "%-6s %-6s %-8s %8.1f  %-8s %8.1f  %-8s %8.1f  %s -> %s" $corner $mode $level \
+        $slack $launch $launch_arrival $capture $capture_arrival $startpoint $endpoint]
+    }
+  }
+}
+
 # A run cut down to fewer corners or modes never passes.
 foreach corner $all_corners {
   foreach mode $all_modes {
@@ -435,6 +619,7 @@ puts ""
 puts "top netlist   $top_netlist"
 puts "bank netlist  $bank_netlist"
 puts "parasitics    $top_spef, $bank_spef"
+puts "seq views     [expr {$seq_views eq "stock" ? "stock, $platform_dir/lib/NLDM" : "clock gates corrected, $view_dir"}]"
 puts "reports       $report_dir"
 puts "elapsed       [expr {[clock seconds] - $started}] s"
 puts ""
