@@ -172,8 +172,8 @@ is closed.
      - fourth_pass.rst, fifth_pass.rst (section 9)
    * - P8
      - Surviving mutants were argued, not tested.
-     - closed except top 27
-     - Directed cases and a second bench with bound checkers; bank 30 of 30, top 29 of 30 caught. A checker bound into the top catches mutant 27 on the RTL, but sign-off's flattened mutant netlist keeps none of its nets, so 27 stays a listed miss.
+     - closed
+     - Directed cases and a second bench with bound checkers; bank 30 of 30, top 29 of 30 caught. A checker bound into the top catches mutant 27 on the RTL, but sign-off's flattened mutant netlist keeps none of its nets; an induction proof on a cut shows that it changes no output of the top (U6).
      - mutant_survivors.rst
    * - P9
      - CI did not check the top early, synthesis reran on dates, and the floorplan check was not seen to fail on a supply or macro fault.
@@ -183,5 +183,79 @@ is closed.
    * - P10
      - The bank's placement crowds its logic against the pin edge.
      - open
-     - The bank was not rebuilt, since no other item needed it.
-     - second_pass.rst
+     - Taken up as U5 below.
+     - second_pass.rst, sixth_pass.rst
+
+The review of release 1.0 found the items in the following table (U1 to
+U7), and the review of the plan for release 1.1 the items T1 to T5. Each
+gives the run or test that covers it, and whether it is closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Finding
+     - Status
+     - Fix or reason for none
+     - Covered by
+   * - U1
+     - Release 1.0 has no spare cells, so any fix after the base layers are frozen would be a full respin.
+     - open
+     - Spare clusters at both levels after global placement (324 cells in a bank, 920 at the top), a generated table of every spare, and the chain counts taking spare flops apart. The metal-only fix on a routed bank with a ``[frozen]`` sign-off run is not yet recorded.
+     - sixth_pass.rst (section 2), integration notes (section 6.3), ``scripts/spare_table.tcl``, ``.ci/run``
+   * - U2
+     - The top's tree step named each split clock buffer and its net alike, and the ECO stage read 1,001 annotation warnings and went on.
+     - closed in the flow
+     - Nets named ``clksplit_net_N``, the renaming step removed, and every stage that reads parasitics stops on a warning or an unannotated loaded net (seen to fail on a SPEF with one net renamed).
+     - sixth_pass.rst (section 3), ``flow/lib/common.tcl``
+   * - U3
+     - Sign-off reads clock slew at the flops only; a drain clock gate stood at 59.8 ps at TT, read by no check.
+     - open
+     - A clock-path limit of 57 ps at SS in the constraints, derived from release 1.0's ratios, and a tree step that builds to it. An own check reads every clock pin at each corner and mode and fails ``make signoff``; it fails on release 1.0 (the bank's SRAM clock gates, 78 ps, and 67 tree buffer inputs at the top, up to 113 ps).
+     - sixth_pass.rst (section 4), ``scripts/clock_slew.tcl``
+   * - U4
+     - The top's hold at FF was +0.2 ps, on a crossbar scan hop between leaves clocked 74 ps apart.
+     - open
+     - Census of release 1.0 (8 top endpoints under 5 ps at FF, none in the bank), margins set from it, the ECO stage as a backstop at 5 ps (top) and 8 ps (bank), and the upper clock nets split at the cause of the 74 ps. Flat timing names the worst hold inside each level.
+     - sixth_pass.rst (section 5), ``scripts/hold_census.tcl``, ``scripts/flat_timing.tcl``
+   * - U5
+     - The bank's placement leaves the lower third of the core empty (P10).
+     - open
+     - Density 0.55 after trials at 0.40 to 0.62: the table and adder logic fills the lower third beside the east macros; spreading further cost the combiner's compare 100 ps. The area beside the west lower macro stays empty.
+     - sixth_pass.rst (section 6)
+   * - U6
+     - Top mutant 27 survives, argued but not proved.
+     - closed
+     - Induction proof on a cut of the top with the mutant and without (SymbiYosys, smtbmc z3): no output differs. Sign-off still counts it as a survivor, since its own proof was undecided.
+     - mutant_survivors.rst (section 3), ``tests/formal/run_mutant27.sh``, ``.ci/run``
+   * - U7
+     - ``runs/signoff.csv`` holds the fourth pass's figures, which the release 1.1 build would fall outside.
+     - open
+     - The final flow is to be built once and recorded with ``signoff run --record`` at both levels before the release build.
+     - none yet
+   * - T1
+     - Spare flops would join the chains or fail the chain counts, and a spare flop with a tied clock is an unclocked register.
+     - closed
+     - Name prefix that stitching skips; both chain counts take spare flops apart, each seen to fail once; spare flops clocked from the tree, D, SI and SE tied.
+     - sixth_pass.rst (section 2), ``.ci/run``
+   * - T2
+     - A clock-path limit binds at every corner, and the tree builder and resizer ignore it.
+     - closed in the flow
+     - Stated at the slow corner (57 ps); the tree step reads it and derives its target (70%); the own check reads every clock pin.
+     - sixth_pass.rst (section 4)
+   * - T3
+     - An ECO hold margin alone would start a costly round on the top, and flat timing reads a partition's hold worse than alone.
+     - closed in the flow
+     - Census first, margins ahead of routing, the ECO margin as a backstop with 8 router passes, flat timing naming the worst hold inside each level.
+     - sixth_pass.rst (section 5)
+   * - T4
+     - The record check holds each run within 2% of ``runs/signoff.csv``.
+     - open
+     - As U7.
+     - none yet
+   * - T5
+     - A proof for mutant 27 must work on a cut, by induction.
+     - closed
+     - As U6.
+     - mutant_survivors.rst

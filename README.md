@@ -102,7 +102,8 @@ Open:
 The project needs the machine's `signoff` command, which is its sign-off:
 only its `SIGNOFF PASS` counts as signed off. It also uses Yosys (with
 `read_slang`), OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, rumur for
-the Murphi models, and the ASAP7 platform of OpenROAD-flow-scripts in
+the Murphi models, SymbiYosys with Z3 for the mutant proof, and the ASAP7
+platform of OpenROAD-flow-scripts in
 `/opt/orfs/flow/platforms/asap7`. No kit file is copied into the repository.
 
 ## Building and testing
@@ -110,12 +111,15 @@ the Murphi models, and the ASAP7 platform of OpenROAD-flow-scripts in
 The landing test is `bash .ci/run`. It runs `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, and the bank through
 synthesis, floorplan and placement with `scripts/check_floorplan.tcl`. The
-check is also run on three bad copies of the placed bank, made by
+check is also run on five bad copies of the placed bank, made by
 `scripts/flip_macro.tcl` (a turned macro), `scripts/cut_supply.tcl` (a
-cell's VDD pin off its net and a macro's VDD pins off the grid) and
+cell's VDD pin off its net and a macro's VDD pins off the grid),
 `scripts/move_macro.tcl` (a macro past the core edge, off its grids and
-over its neighbour), and it must fail on each. Last, `signoff run --early`
-is run on the placed bank and on the top's synthesized netlist, where the
+over its neighbour), `scripts/stitch_spare.tcl` (a spare flop stitched into
+a chain) and `scripts/unstitch_flop.tcl` (a functional flop left out of
+its chain), and it must fail on each. CI also runs the proof that top
+mutant 27 changes no output (`tests/formal/run_mutant27.sh`). Last,
+`signoff run --early` is run on the placed bank and on the top's synthesized netlist, where the
 banks have only their RTL ports and no timing arcs.
 
 | Command | Result |
@@ -131,6 +135,9 @@ banks have only their RTL ports and no timing arcs.
 | `make handoff` | hand-off views of both levels in `build/handoff`, with a record of sizes and checksums |
 | `tclsh tests/xcheck/run_xcheck.tcl` | four-state check after reset |
 | `make bist_gate` | memory BIST on the final netlists (`BIST_TOP_NETLIST`, `BIST_BANK_NETLIST` name others) |
+| `make spares BLOCK=<level>` | the table of spare cells `doc/spare_cells_<level>.rst` from the level's final database, with its connection checks |
+| `bash tests/formal/run_mutant27.sh` | induction proof that top mutant 27 changes no output (SymbiYosys) |
+| `openroad -no_init -no_splash -exit scripts/hold_census.tcl` | hold endpoints under 5 ps by level, corner and mode (`CENSUS_LEVEL`, `CENSUS_CORNER`) |
 
 Stages are redone when the content of their inputs changes, not their dates.
 The flow runs floorplan, placement (with scan stitching and port buffers),
@@ -151,10 +158,11 @@ report.
 
 | Check | Command | Measures |
 |---|---|---|
-| scan shift | `tclsh tests/scan/run_scan.tcl sue_bank` (and `sue_engine`) | every chain of the final netlist shifts a pattern with its length and inversion, in Verilator with cell models written from Liberty |
+| scan shift | `tclsh tests/scan/run_scan.tcl sue_bank` (and `sue_engine`) | every chain of the final netlist shifts a pattern with its length and inversion, in Verilator with cell models written from Liberty; the chains must hold every functional scan flop once and no spare flop |
 | four-state | `tclsh tests/xcheck/run_xcheck.tcl` | control outputs after reset in Icarus |
 | memory BIST | `make bist_gate` | March C- from the pin and the register port on the top's final netlist with eight copies of the bank's, the run length, the table reading zero afterwards, and a stuck-at fault in each of the 40 macros reported as that macro; a run that expects a fault it was not given must fail |
-| flat timing | `sta -no_init -no_splash -exit scripts/flat_timing.tcl` | the top with all eight banks flat, each copy with the bank's SPEF, setup and hold in every mode at the slow and fast corners |
+| flat timing | `sta -no_init -no_splash -exit scripts/flat_timing.tcl` | the top with all eight banks flat, each copy with the bank's SPEF, setup and hold in every mode at the slow and fast corners, the worst hold inside a bank, inside the top and across; it reads run-time copies of the kit's clock gate views without the arc condition that drops the gated registers' clock edge in shift, and fails on a register clock pin without an active edge |
+| clock slew | `openroad -no_init -no_splash -exit scripts/clock_slew.tcl` | slew at every pin of the clock network (tree buffers, clock gates, SRAM and bank clock pins, flops) at SS, TT and FF in every mode, against 60 ps at TT and the constraints' clock-path limit at every corner |
 | physical | `openroad -no_init -no_splash -exit scripts/physical_metrics.tcl` | SLVT share, bank utilization, outlines, channels, clock insertion and skew at both levels |
 | power | `make power` (`BUILD_DIR` gives the routed levels) | idle against full-load power for the bank, the top and the engine, the specification's clock-group and idle tables, and static IR drop of the bank, the top and both together under the workload and the concurrent BIST run, with maps that mark the worst drop and name their load |
 
