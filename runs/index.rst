@@ -34,6 +34,8 @@ Run  Level  Commit   Stage reached  WNS ps  TNS ps   Hold   Overflow  DRC     Ar
 16   top    1e0a888  GDS, sign-off  +48.6   0        +0.2   0         0       7,395           fifth_pass.rst
 17   bank   22ef41d  GDS, sign-off  +90.7   0        +7.7   0         0       2,409           release_1_0.rst
 18   top    22ef41d  GDS, sign-off  +48.6   0        +0.2   0         0       7,395           release_1_0.rst
+19   bank   8db0b07  GDS, sign-off  +69.5   0        +9.1   0         0       2,448           sixth_pass.rst
+20   top    8db0b07  global route   +53.2   0        +9.4   0         -       7,550           sixth_pass.rst
 ===  =====  =======  =============  ======  =======  =====  ========  ======  ==============  ===================
 
 Run 1 gives the bank at 8, 16 and 24 combiner entries. Runs 2 and 3 read WNS
@@ -52,6 +54,12 @@ over the banks on M7 with a new supply grid; its detailed router was stopped
 in its second pass, and its DRC figure is the marker count after the first.
 Run 10 moves the bank's M5 straps by one track so that none is cut short
 beside the queue macro, and signs off again.
+
+Runs 19 and 20 are the sixth pass, the flow of release 1.1 with spare
+cells, a clock-path transition limit and the bank's spread placement. Run
+19's sign-off failed only its record check, and its clock slew check
+failed at SS on one leaf. Run 20's figures are those of its global route;
+its detailed routing had not ended when the record was written.
 
 The power check on the bank of run 10 and the top of run 7, which gave the
 specification its clock-group table, is recorded in ``power_check.rst``.

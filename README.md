@@ -23,6 +23,13 @@ build repeats the fifth pass (runs 15 and 16, `runs/fifth_pass.rst`): the
 final netlists, databases and parasitics of both levels are the same files
 except for the date in the SPEF header.
 
+Release 1.1 is in progress: spare cells at both levels, a clock-path
+transition limit with a tree step that builds to it, hold margins set from
+a census of release 1.0, and a bank placement that uses the lower third of
+its core. Its flow (commit 8db0b07) has built the bank to sign-off (run 19)
+and the top to global route (run 20); `runs/sixth_pass.rst` records both.
+Every figure in the table below is still release 1.0's.
+
 The RTL is frozen at commit cfaeefd. A later change to `rtl/` needs a reason
 from a report, a review finding or a failing test, given in its commit.
 
@@ -60,42 +67,38 @@ sign-off check at both levels, the ingress lanes' clock gates and port
 skew, flat timing with the eight banks, the own checks (scan shift
 through all 17 chains, four-state, netlist BIST, physical metrics, IR at
 peak and under BIST, idle power), the clock-group table, CI's early checks,
-and the top's clock slew, which the split of wide clock nets at the tree
-closed on the third attempt (`runs/fifth_pass.rst`, section 2), and release
-1.0 from one clean `make signoff` (`runs/release_1_0.rst`). The review
-items are listed with their cover in `doc/design_review.rst`.
+and the top's clock slew at its flops, which the split of wide clock nets
+at the tree closed on the third attempt (`runs/fifth_pass.rst`, section
+2), and release 1.0 from one clean `make signoff` (`runs/release_1_0.rst`).
+In the flow of release 1.1: split clock cells and their nets are named
+apart, and every stage that reads parasitics stops on an annotation
+warning or an unannotated loaded net; flat timing reads corrected clock
+gate views, so that shift mode is timed in full. The review items are
+listed with their cover in `doc/design_review.rst`.
 
 Open:
 
+- Release 1.1: run 20's detailed route and everything after it, the
+  record figures (`runs/signoff.csv`, still the fourth pass's; run 19's
+  sign-off fails only that check), and the release build.
+- Run 19 fails the new clock slew check at SS: 10 flops on one leaf that
+  the router took round read 59.9 ps against the 57 ps limit (55.6 ps at
+  TT). On release 1.0 the same check fails at both levels (the bank's SRAM
+  clock gates, 78 ps at TT, and 67 top tree buffer inputs, up to 113 ps);
+  sign-off reads the flops only.
+- The top's hold at FF on release 1.0 is +0.2 ps (8 endpoints under 5
+  ps); the release 1.1 flow splits the clock net behind it and repairs any
+  hold under 5 ps after routing (run 20: +9.4 ps at global route).
+- Top mutant 27 survives sign-off's mutant check, whose own proof of it is
+  undecided; an induction proof on a cut of the top
+  (`tests/formal/run_mutant27.sh`, run in CI) shows that it changes no
+  output.
+- The metal-only fix with the spares, under a `[frozen]` sign-off run,
+  is not yet recorded.
 - The ECO stage's repair path has been seen to end clean only in a forced
-  round on the bank (`runs/fifth_pass.rst`, section 9: two cells, four
-  nets rerouted, no new router marker, 40 minutes); the top has had
-  nothing to repair on runs 14, 16 and 18.
-- Top mutant 27 survives sign-off's mutant check. It changes a bank's BIST
-  fail bit only outside a BIST run, and sign-off's flattened netlist keeps
-  no net that a checker could bind to.
-- The flow does not stop on SPEF annotation warnings: in the ECO stage
-  of runs 16 and 18, 1,001 STA-1652 warnings (a net named like an
-  instance) went by, and the stage's extracted slack was not right for
-  the registers on the 12 split clock nets. The final stage, after the
-  renaming step, reads them correctly.
-- The tree step (`flow/sue_engine/cts.tcl`) still names each split buffer
-  and its net alike; the ECO step `flow/sue_engine/eco/net_names.tcl`
-  renames the nets. Naming them apart in the tree step would rerun the
-  whole top, so it was left for the next rebuild.
-- The top's hold margin at FF is +0.2 ps (final stage and flat timing), on
-  a scan shift hop between two of the crossbar's read-pointer registers
-  whose clocks arrive 74 ps apart: inside the limit, with no room.
-- Sign-off judges clock slew at the registers' clock pins only (10,668 at
-  the top, which has 10,668 flops). A TT reading on run 16 (whose layout
-  run 18 repeats), which also takes the clock gates' and the banks' clock
-  pins, gives 59.8 ps
-  against the 60 ps limit at the clock pin of a drain slot gate
-  (`clknet_leaf_7_clk`, which a tree buffer shares, so the split leaves
-  it whole). It is under the limit with 0.2 ps to spare; no check of the
-  project reads it.
-- The bank's placement still crowds its logic against the pin edge; the
-  bank was not changed, since nothing else needed it.
+  round on the bank (`runs/fifth_pass.rst`, section 9).
+- The bank's spread leaves the area beside its west lower table macro
+  empty, and its setup is 21 ps lower than release 1.0's (+69.5 ps).
 
 ## Tools
 
@@ -170,7 +173,7 @@ report.
 
 | Path | Content |
 |---|---|
-| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), review table (`design_review.rst`) |
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), review table (`design_review.rst`), integration notes, release notes, spare cell tables (generated) |
 | `rtl/` | SystemVerilog, one module per file; `sue_pkg.sv` holds sizes and the index mapping |
 | `models/` | the project's own simulation models of the two SRAM macros |
 | `tb/` | reference model and self-checking top-level bench |
@@ -181,6 +184,7 @@ report.
 | `tests/scan/` | scan shift simulation of the final netlists |
 | `tests/xcheck/` | four-state Icarus check of the control outputs after reset |
 | `tests/bist/` | memory BIST simulation of the final netlists |
+| `tests/formal/` | proof that top mutant 27 changes no output of the top |
 | `tests/cases/`, `tests/fixtures/` | not present: every bench and check generates its own stimulus, and no test input comes from elsewhere |
 | `signoff/` | sign-off configurations, the specification's locked limits, pending misses |
 | `runs/` | run table, run records and pictures |
