@@ -86,9 +86,11 @@ proc instance_kind {inst} {
 # ------------------------------------------------------------------
 
 # Each cell that a clock port reaches through buffers, inverters and
-# clock gates, with the cell or port that drives its clock input.
+# clock gates, with the cell or port that drives its clock input. A gate
+# also names its enable net, by which a gate that the tree step cloned
+# (clksplit_N) is found in its original's group.
 set tree [open [file join $out_dir clock_tree.tsv] w]
-puts $tree "instance\tkind\tparent\troot"
+puts $tree "instance\tkind\tparent\troot\tenable"
 set visited [dict create]
 foreach port [setting POWER_CLOCKS] {
   set bterm [$block findBTerm $port]
@@ -109,7 +111,15 @@ foreach port [setting POWER_CLOCKS] {
       if {$kind eq "sequential" && [[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "CLK"} continue
       if {[dict exists $visited $name]} continue
       dict set visited $name 1
-      puts $tree "$name\t$kind\t$parent\t$port"
+      set enable ""
+      if {$kind eq "gate"} {
+        set enable_pin [$inst findITerm ENA]
+        if {$enable_pin eq "NULL" || [$enable_pin getNet] eq "NULL"} {
+          error "clock gate $name has no enable net"
+        }
+        set enable [[$enable_pin getNet] getName]
+      }
+      puts $tree "$name\t$kind\t$parent\t$port\t$enable"
       if {$kind in {buffer gate}} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

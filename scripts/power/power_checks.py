@@ -421,11 +421,31 @@ def attribute(folder, load, level, rules):
             parent = tree[parent]["parent"]
         return None
 
-    def group_of_gate(gate):
+    def rule_of_gate(gate):
         for rule in mine:
             if any(pattern.search(gate) for pattern in rule["gates"]):
                 return rule["name"]
-        raise CheckError(f"clock gate {gate} of the {level} belongs to no clock group in clock_groups.toml")
+        return None
+
+    # A clone made by the tree step's split has the original's clock and
+    # enable nets.
+    def group_of_gate(gate):
+        group = rule_of_gate(gate)
+        if group is None and gate.startswith("clksplit_"):
+            enable = tree[gate]["enable"]
+            parent = tree[gate]["parent"]
+            twins = {rule_of_gate(name) for name, row in tree.items()
+                     if row["kind"] == "gate" and row["enable"] == enable and row["parent"] == parent
+                     and name != gate}
+            twins.discard(None)
+            if len(twins) == 1:
+                group = twins.pop()
+            elif len(twins) > 1:
+                raise CheckError(f"clock gate {gate} of the {level} shares its enable {enable} "
+                                 f"and clock with gates of several clock groups: {', '.join(sorted(twins))}")
+        if group is None:
+            raise CheckError(f"clock gate {gate} of the {level} belongs to no clock group in clock_groups.toml")
+        return group
 
     def group_of_flop(name):
         gate = gate_above(name) if name in tree else None
