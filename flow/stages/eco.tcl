@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. lib common.tcl]
+source [file join [file dirname [info script]] .. lib clock.tcl]
 source [file join flow $block_name setup.tcl]
 reset_metrics
 open_stage_corners 5_route.odb
@@ -13,7 +14,7 @@ foreach corner {slow fast} {
 }
 
 # A block without margins of its own is repaired to zero slack.
-foreach {name value} {eco_setup_margin 0 eco_hold_margin 0 eco_droute_iterations 3} {
+foreach {name value} {eco_setup_margin 0 eco_hold_margin 0 eco_droute_iterations 3 eco_clock_fraction 0.9} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -40,22 +41,36 @@ foreach inst [$block getInsts] {
 # from disk that its routing run did not report, and which sign-off's
 # deck passes (265 on the signed-off bank). They never clear, so a round
 # passes when its routing adds no marker to those found before it.
+# The nets that each marker names are kept in ::marker_nets.
 proc router_markers {report} {
   drt::check_drc_cmd $report 0 0 0 0 ""
   set markers {}
   set type ""
+  set nets {}
+  set ::marker_nets [dict create]
   set stream [open $report]
   while {[gets $stream line] >= 0} {
     if {[regexp {^violation type: (.+)$} $line -> type]} {
+      set nets {}
+      continue
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          lappend nets [string range $source 4 end]
+        }
+      }
       continue
     }
     if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)\s+on Layer (\S+)} \
            $line -> x0 y0 x1 y1 layer] && $type ne ""} {
-      lappend markers [list $type $layer $x0 $y0 $x1 $y1]
+      set marker [list $type $layer $x0 $y0 $x1 $y1]
+      lappend markers $marker
+      dict lappend ::marker_nets $marker {*}$nets
       set type ""
       continue
     }
-    if {[string trim $line] ne "" && ![regexp {^\s*srcs:} $line]} {
+    if {[string trim $line] ne ""} {
       close $stream
       error "$report: unparsed line: $line"
     }
@@ -64,12 +79,71 @@ proc router_markers {report} {
   return $markers
 }
 
+# ------------------------------------------------------------------
+# Clock slew
+# ------------------------------------------------------------------
+
+# The tree step judges clock nets on placement parasitics, and the router
+# can take a leaf through the lower layers: on the routed bank of run 19
+# ten registers of one leaf read 59.9 ps at SS against an estimate of
+# 24.7 ps, behind 2.7 kohm of wire. Every clock net over
+# eco_clock_fraction of the clock-path limit on the extracted parasitics
+# is split as in the tree step, or its driver upsized, in one pass from
+# the root, and routed again with the timing repair.
+if {![info exists clock_path_transition]} {
+  error "the constraints state no clock_path_transition"
+}
+set clock_target [expr {$clock_path_transition * $eco_clock_fraction}]
+set clock_over {}
+foreach level [clock_net_levels] {
+  foreach net $level {
+    lassign [clock_loads $net] driver loads
+    if {$driver eq "NULL" || ![llength $loads]} continue
+    set slew [worst_load_slew $loads]
+    if {$slew > $clock_target} {
+      lappend clock_over $net $driver $loads $slew
+    }
+  }
+}
+write_metric clock_nets_over_target_extracted [expr {[llength $clock_over] / 4}]
+
+proc repair_routed_clock_slew {clock_over} {
+  set db [ord::get_db]
+  set count 0
+  foreach {net driver loads slew} $clock_over {
+    set old [[$driver getMaster] getName]
+    set branches 0
+    foreach iterm $loads {
+      if {[is_clock_buffer [$iterm getInst]] || [is_clock_gate [$iterm getInst]]} {
+        incr branches
+      }
+    }
+    if {[llength $loads] >= $::clock_split_loads && ![on_port_net $driver] &&
+        ([is_clock_buffer $driver] || [is_clock_gate $driver])} {
+      set clone [split_clock_net $net $driver $loads [expr {$branches == 0}]]
+      puts [format "ECO clock %s: %.1f ps at %d loads, %s split, clone %s" [$net getName] $slew \
+        [llength $loads] $old [$clone getName]]
+      incr count
+    } elseif {[set new [larger_clock_cell $old]] ne ""} {
+      $driver swapMaster [$db findMaster $new]
+      puts [format "ECO clock %s: %.1f ps at %d loads, %s %s to %s" [$net getName] $slew \
+        [llength $loads] [$driver getName] $old $new]
+      incr count
+    } else {
+      puts [format "ECO clock %s: %.1f ps at %d loads, driven by %s, left" [$net getName] $slew \
+        [llength $loads] $old]
+    }
+  }
+  write_metric eco_clock_repairs $count
+}
+
 set changed {}
-if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
+if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || [llength $clock_over]} {
   set markers_before [router_markers [file join $report_dir eco_drc_before.rpt]]
   write_metric router_markers_before [llength $markers_before]
   remove_fillers
   global_route_over_blocks {global_route -start_incremental -allow_congestion}
+  repair_routed_clock_slew $clock_over
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 
@@ -125,21 +199,56 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin} {
   filler_placement $fill_cells
   global_connect
   check_placement
-  detailed_route -output_drc [file join $report_dir eco_drc.rpt] \
-    -droute_end_iter $eco_droute_iterations -verbose 1
   write_metric eco_nets [dict size $dirty]
 
-  set markers_after [router_markers [file join $report_dir eco_drc_after.rpt]]
-  set new_markers 0
-  foreach marker $markers_after {
-    if {$marker ni $markers_before} {
-      incr new_markers
-    }
+  # The router's check of its result can find markers that the router
+  # itself did not report, on nets that it rerouted in passing: after the
+  # clock split of run 21 five markers stood on the wire of one untouched
+  # net of the bank (_04153_). The nets that new markers name lose their
+  # wires and are routed again, up to eco_reroute_rounds times.
+  if {![info exists eco_reroute_rounds]} {
+    set eco_reroute_rounds 2
   }
+  for {set round 0} {1} {incr round} {
+    detailed_route -output_drc [file join $report_dir eco_drc.rpt] \
+      -droute_end_iter $eco_droute_iterations -verbose 1
+    set markers_after [router_markers [file join $report_dir eco_drc_after.rpt]]
+    set new_markers {}
+    set marked [dict create]
+    foreach marker $markers_after {
+      if {$marker ni $markers_before} {
+        lappend new_markers $marker
+        foreach name [dict get $::marker_nets $marker] {
+          dict set marked $name 1
+        }
+      }
+    }
+    puts [format "ECO route round %d: %d new markers on %d nets" $round [llength $new_markers] \
+      [dict size $marked]]
+    if {![llength $new_markers] || $round >= $eco_reroute_rounds || ![dict size $marked]} break
+
+    global_route_over_blocks {global_route -start_incremental -allow_congestion}
+    foreach name [dict keys $marked] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "a router marker names net $name, which the database lacks"
+      }
+      puts "ECO route round $round: $name routed again"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route_over_blocks {global_route -end_incremental -allow_congestion}
+  }
+  write_metric eco_reroute_rounds $round
   write_metric router_markers_after [llength $markers_after]
-  write_metric router_violations $new_markers
-  if {$new_markers > 0} {
-    error "the ECO's routing left $new_markers markers that were not there before it"
+  write_metric router_violations [llength $new_markers]
+  if {[llength $new_markers] > 0} {
+    error "the ECO's routing left [llength $new_markers] markers that were not there before it"
   }
 }
 write_metric eco_cells [llength $changed]
