@@ -45,6 +45,16 @@
 # 40 ps, since only that half gained its delay; the split clones
 # the leaf's driver instead, at the same depth.
 
+# The clock port stands on the die's lower edge, and the tree's root and
+# the builder's delay buffer 101 to 128 um above it, so the port's own
+# driver took that whole wire: on the routed top of run 21 the two read
+# 78.4 and 76.0 ps at SS (limit 57). The port gets a chain of root
+# buffers, the first at the pin and one every clock_root_step on the way
+# to the middle of its loads, ahead of the slew repair. A port whose loads
+# lie within one step (reg_clk, 23 um) is left.
+set clock_root_step 40.0
+set clock_root_cell BUFx24_ASAP7_75t_L
+
 set lane_leaf_span      40.0
 set lane_skew_tolerance 12.0
 set lane_balance_rounds 4
@@ -160,8 +170,53 @@ proc report_lane_branches {title} {
   return $means
 }
 
+proc buffer_clock_ports {} {
+  global clock_root_step clock_root_cell
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    lassign [box_middle $loads] x1 y1
+    set distance [um [expr {abs($x1 - $x) + abs($y1 - $y)}]]
+    if {$distance <= $clock_root_step} continue
+    set steps [expr {int(ceil($distance / $clock_root_step))}]
+    set pins [lmap iterm $loads { pin_name $iterm }]
+    set port [$bterm getName]
+    set driven [$net getName]
+    for {set index 0} {$index < $steps} {incr index} {
+      set fraction [expr {double($index) / $steps}]
+      set location [list [um [expr {round($x + ($x1 - $x) * $fraction)}]] \
+                         [um [expr {round($y + ($y1 - $y) * $fraction)}]]]
+      insert_buffer -buffer_cell $clock_root_cell -net $driven -load_pins $pins -location $location \
+        -buffer_name clkroot_${port}_$index -net_name clkroot_net_${port}_$index
+      # insert_buffer appends a number to the net name that it is given.
+      set new_net [[lindex $loads 0] getNet]
+      $new_net setSigType CLOCK
+      set driven [$new_net getName]
+      incr count
+    }
+    puts [format "CLOCK port %s: %d loads %.1f um away, %d root buffers" $port [llength $loads] \
+      $distance $steps]
+  }
+  write_metric clock_root_buffers $count
+}
+
 proc cts_after {} {
   global lane_leaf_span lane_skew_tolerance lane_balance_rounds lane_buffer
+  buffer_clock_ports
+  estimate_parasitics -placement
   report_lane_branches tree
 
   # 1. Wide leaves
