@@ -11,7 +11,8 @@
 #
 # Each step keeps its whole log and a verdict file in build/signoff_logs;
 # the summary reads the verdict of every step of both phases, and a step
-# with no verdict file counts as failed.
+# with no verdict file counts as failed. With SIGNOFF_RECORD=1 both levels'
+# sign-off runs write their figures to runs/signoff.csv (--record).
 # ============================================================================
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -21,6 +22,10 @@ BUILD_DIR="${BUILD_DIR:-build}"
 BANK_SIGNOFF_JOBS="${BANK_SIGNOFF_JOBS:-1}"
 TOP_SIGNOFF_JOBS="${TOP_SIGNOFF_JOBS:-8}"
 LOG_DIR="$BUILD_DIR/signoff_logs"
+RECORD=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  RECORD=(--record)
+fi
 PHASE="${1:-all}"
 mkdir -p "$LOG_DIR"
 
@@ -53,7 +58,7 @@ run_step() {
 }
 
 bank_phase() {
-  run_step bank_signoff signoff run signoff/sue_bank.toml -j "$BANK_SIGNOFF_JOBS"
+  run_step bank_signoff signoff run signoff/sue_bank.toml -j "$BANK_SIGNOFF_JOBS" "${RECORD[@]}"
   run_step scan_bank    tclsh tests/scan/run_scan.tcl sue_bank
   run_step clock_slew_bank env BUILD_DIR="$BUILD_DIR" CLOCK_SLEW_LEVELS=bank \
                            openroad -no_init -no_splash -exit scripts/clock_slew.tcl
@@ -62,7 +67,7 @@ bank_phase() {
 # The top's levels check reads the bank's run, so the bank phase ends first.
 # The own checks use one thread each (the power check two) beside the run.
 top_phase() {
-  run_step top_signoff signoff run signoff/sue_engine.toml -j "$TOP_SIGNOFF_JOBS" &
+  run_step top_signoff signoff run signoff/sue_engine.toml -j "$TOP_SIGNOFF_JOBS" "${RECORD[@]}" &
   local signoff_pid=$!
   (
     run_step scan_top    tclsh tests/scan/run_scan.tcl sue_engine
