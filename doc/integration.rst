@@ -326,6 +326,16 @@ A metal-only fix uses the spares as follows.
    of the release as its start and keeps ``base_layers``, which proves
    that the cells, their places and the fill are unchanged.
 
+``scripts/spare_eco.tcl`` carries out steps 2 and 3 for one example, a
+pair of spare inverters put into a data net of a routed bank, and
+``signoff/sue_bank_spare_eco.toml`` is the sign-off of step 4 for it,
+which also keeps the logic. The router's check can find markers of its
+own on nets that the patch did not touch. The script then removes those
+nets' wiring and routes them again, as the flow's ECO stage does, and
+stops if any new marker is left. Used spares are renamed
+``eco_<cluster>_<index>``, so that the spare table's checks still apply to
+every cell named ``spare_*``.
+
 
 7 Hand-off views
 ================

@@ -35,7 +35,8 @@ Run  Level  Commit   Stage reached  WNS ps  TNS ps   Hold   Overflow  DRC     Ar
 17   bank   22ef41d  GDS, sign-off  +90.7   0        +7.7   0         0       2,409           release_1_0.rst
 18   top    22ef41d  GDS, sign-off  +48.6   0        +0.2   0         0       7,395           release_1_0.rst
 19   bank   8db0b07  GDS, sign-off  +69.5   0        +9.1   0         0       2,448           sixth_pass.rst
-20   top    8db0b07  global route   +53.2   0        +9.4   0         -       7,550           sixth_pass.rst
+20   top    8db0b07  GDS, sign-off  +45.0   0        +5.4   0         0       7,550           seventh_pass.rst
+21   bank   ab0ceb9  GDS, sign-off  +69.5   0        +7.3   0         0       2,449           seventh_pass.rst
 ===  =====  =======  =============  ======  =======  =====  ========  ======  ==============  ===================
 
 Run 1 gives the bank at 8, 16 and 24 combiner entries. Runs 2 and 3 read WNS
@@ -58,8 +59,13 @@ beside the queue macro, and signs off again.
 Runs 19 and 20 are the sixth pass, the flow of release 1.1 with spare
 cells, a clock-path transition limit and the bank's spread placement. Run
 19's sign-off failed only its record check, and its clock slew check
-failed at SS on one leaf. Run 20's figures are those of its global route;
-its detailed routing had not ended when the record was written.
+failed at SS on one leaf. Run 20 went on to GDS after the sixth pass's
+record was written; its figures are its final report's, and its sign-off
+failed electrical on three pins (seventh pass, section 2).
+
+Runs 21 and 22 are the seventh pass. Run 21 is run 19 taken again through
+the ECO stage, which split the detoured clock leaf, and signs off with the
+figures that ``runs/signoff.csv`` now records for the bank.
 
 The power check on the bank of run 10 and the top of run 7, which gave the
 specification its clock-group table, is recorded in ``power_check.rst``.

@@ -24,11 +24,18 @@ final netlists, databases and parasitics of both levels are the same files
 except for the date in the SPEF header.
 
 Release 1.1 is in progress: spare cells at both levels, a clock-path
-transition limit with a tree step that builds to it, hold margins set from
-a census of release 1.0, and a bank placement that uses the lower third of
-its core. Its flow (commit 8db0b07) has built the bank to sign-off (run 19)
-and the top to global route (run 20); `runs/sixth_pass.rst` records both.
-Every figure in the table below is still release 1.0's.
+transition limit with a tree step that builds to it and an ECO stage that
+mends what routing puts over it, hold margins set from a census of release
+1.0, and a bank placement that uses the lower third of its core. Its bank
+(run 21, commit ab0ceb9) gives SIGNOFF PASS with 28 checks, its scan shift
+and clock slew checks pass, and `runs/signoff.csv` records its figures.
+The top of the same flow before its last fixes (run 20, commit 8db0b07)
+routed to 0 markers and failed sign-off's electrical check on three data
+pins and the own clock slew check on its clock port's net; both are mended
+in the flow (commits 8e05190 and 05d7b1c), and run 22, the top on the
+mended flow, was being routed when this was written. `runs/sixth_pass.rst`
+and `runs/seventh_pass.rst` record these runs. Every figure in the table
+below is still release 1.0's.
 
 The RTL is frozen at commit cfaeefd. A later change to `rtl/` needs a reason
 from a report, a review finding or a failing test, given in its commit.
@@ -78,25 +85,27 @@ listed with their cover in `doc/design_review.rst`.
 
 Open:
 
-- Release 1.1: run 20's detailed route and everything after it, the
-  record figures (`runs/signoff.csv`, still the fourth pass's; run 19's
-  sign-off fails only that check), and the release build.
-- Run 19 fails the new clock slew check at SS: 10 flops on one leaf that
-  the router took round read 59.9 ps against the 57 ps limit (55.6 ps at
-  TT). On release 1.0 the same check fails at both levels (the bank's SRAM
+- Release 1.1: run 22 (the top on the final flow), its record figures
+  (the top's rows of `runs/signoff.csv` are still the fourth pass's), and
+  the release build.
+- On run 20 the clock slew check fails on the clock port's net (78.4 ps at
+  SS against 57 ps) and sign-off's electrical check on three loads of one
+  BUFx2 (330 ps against 320 ps at SS). Run 21's bank passes both. On
+  release 1.0 the clock slew check fails at both levels (the bank's SRAM
   clock gates, 78 ps at TT, and 67 top tree buffer inputs, up to 113 ps);
   sign-off reads the flops only.
-- The top's hold at FF on release 1.0 is +0.2 ps (8 endpoints under 5
-  ps); the release 1.1 flow splits the clock net behind it and repairs any
-  hold under 5 ps after routing (run 20: +9.4 ps at global route).
+- Hold at FF: release 1.0's top +0.2 ps; run 20's top +5.4 ps and run 21's
+  bank +7.3 ps, after the bank's ECO split its detoured clock leaf.
 - Top mutant 27 survives sign-off's mutant check, whose own proof of it is
   undecided; an induction proof on a cut of the top
   (`tests/formal/run_mutant27.sh`, run in CI) shows that it changes no
   output.
-- The metal-only fix with the spares, under a `[frozen]` sign-off run,
-  is not yet recorded.
-- The ECO stage's repair path has been seen to end clean only in a forced
-  round on the bank (`runs/fifth_pass.rst`, section 9).
+- The metal-only fix with the spares passed its `[frozen]` sign-off run
+  on a development bank of the sixth pass, not on a bank of the final
+  flow (`runs/seventh_pass.rst`, section 6).
+- The ECO stage's repair path has ended clean in a forced round on the
+  bank (`runs/fifth_pass.rst`, section 9) and on run 21, where it split a
+  clock leaf; on the top it has not yet run a round.
 - The bank's spread leaves the area beside its west lower table macro
   empty, and its setup is 21 ps lower than release 1.0's (+69.5 ps).
 
@@ -131,7 +140,7 @@ banks have only their RTL ports and no timing arcs.
 | `make place groute BLOCK=sue_bank` | bank placement and a global-route trial, with pictures |
 | `make bank` | bank to GDS, with its abstract and timing views of each corner |
 | `make top` | top to GDS, placed against the routed bank's views |
-| `make signoff` | both levels to GDS and `scripts/signoff.sh`: the bank's sign-off and scan shift run while the top is built, then the top's sign-off beside the own checks |
+| `make signoff` | both levels to GDS and `scripts/signoff.sh`: the bank's sign-off and scan shift run while the top is built, then the top's sign-off beside the own checks; with `SIGNOFF_RECORD=1` both sign-off runs write their figures to `runs/signoff.csv` |
 | `make model` | both Murphi models (outside CI, a few minutes) |
 | `make power` | idle power, clock groups and IR maps of the routed levels in `BUILD_DIR`, written to `BUILD_DIR/power` (41 minutes on two threads with run 14) |
 | `make pins BLOCK=<level>` | the pin table `doc/pins_<level>.rst` from the level's final database |
@@ -139,14 +148,17 @@ banks have only their RTL ports and no timing arcs.
 | `tclsh tests/xcheck/run_xcheck.tcl` | four-state check after reset |
 | `make bist_gate` | memory BIST on the final netlists (`BIST_TOP_NETLIST`, `BIST_BANK_NETLIST` name others) |
 | `make spares BLOCK=<level>` | the table of spare cells `doc/spare_cells_<level>.rst` from the level's final database, with its connection checks |
+| `SPARE_ECO_DB=build/sue_bank/6_final.odb SPARE_ECO_OUT=build/spare_eco openroad -exit scripts/spare_eco.tcl` | a metal-only patch with two spare inverters in a copy of the routed bank, signed off by `signoff run signoff/sue_bank_spare_eco.toml` with a `[frozen]` section |
 | `bash tests/formal/run_mutant27.sh` | induction proof that top mutant 27 changes no output (SymbiYosys) |
 | `openroad -no_init -no_splash -exit scripts/hold_census.tcl` | hold endpoints under 5 ps by level, corner and mode (`CENSUS_LEVEL`, `CENSUS_CORNER`) |
 
 Stages are redone when the content of their inputs changes, not their dates.
-The flow runs floorplan, placement (with scan stitching and port buffers),
-clock tree, routing, an ECO stage that repairs timing misses on extracted
-parasitics, and a final stage that writes the database, DEF, netlist and
-SPEF; the GDS is streamed by KLayout.
+The flow runs floorplan, placement (with spare cells, scan stitching and
+port buffers), clock tree, routing, an ECO stage that repairs timing misses
+and clock slew over the constraints' limit on extracted parasitics, at the
+top a step that repairs data slew and capacitance there too, and a final
+stage that writes the database, DEF, netlist and SPEF; the GDS is streamed
+by KLayout.
 
 ### The project's own checks
 
