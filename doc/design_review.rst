@@ -202,8 +202,8 @@ gives the run or test that covers it, and whether it is closed.
    * - U1
      - Release 1.0 has no spare cells, so any fix after the base layers are frozen would be a full respin.
      - open
-     - Spare clusters at both levels after global placement (324 cells in a bank, 920 at the top), a generated table of every spare, and the chain counts taking spare flops apart. The metal-only fix on a routed bank with a ``[frozen]`` sign-off run is not yet recorded.
-     - sixth_pass.rst (section 2), integration notes (section 6.3), ``scripts/spare_table.tcl``, ``.ci/run``
+     - Spare clusters at both levels after global placement (324 cells in a bank, 920 at the top), a generated table of every spare, and the chain counts taking spare flops apart. A spare inverter pair patched into a data net in metal alone passed sign-off with a ``[frozen]`` section keeping the base layers and the logic, on a development bank of the sixth pass; the frozen check failed on a moved spare and on a changed function.
+     - sixth_pass.rst (section 2), seventh_pass.rst (section 6), integration notes (section 6.3), ``scripts/spare_table.tcl``, ``scripts/spare_eco.tcl``, ``.ci/run``
    * - U2
      - The top's tree step named each split clock buffer and its net alike, and the ECO stage read 1,001 annotation warnings and went on.
      - closed in the flow
@@ -212,13 +212,13 @@ gives the run or test that covers it, and whether it is closed.
    * - U3
      - Sign-off reads clock slew at the flops only; a drain clock gate stood at 59.8 ps at TT, read by no check.
      - open
-     - A clock-path limit of 57 ps at SS in the constraints, derived from release 1.0's ratios, and a tree step that builds to it. An own check reads every clock pin at each corner and mode and fails ``make signoff``; it fails on release 1.0 (the bank's SRAM clock gates, 78 ps, and 67 tree buffer inputs at the top, up to 113 ps).
-     - sixth_pass.rst (section 4), ``scripts/clock_slew.tcl``
+     - A clock-path limit of 57 ps at SS in the constraints, derived from release 1.0's ratios, and a tree step that builds to it; the ECO stage splits or upsizes what routing puts over 90% of it, and the top's clock port gets root buffers. An own check reads every clock pin at each corner and mode and fails ``make signoff``; it fails on release 1.0 and on run 20 (the clock port's net, 78.4 ps at SS), and passes on run 21's bank.
+     - sixth_pass.rst (section 4), seventh_pass.rst (sections 3, 4 and 7), ``scripts/clock_slew.tcl``
    * - U4
      - The top's hold at FF was +0.2 ps, on a crossbar scan hop between leaves clocked 74 ps apart.
      - open
      - Census of release 1.0 (8 top endpoints under 5 ps at FF, none in the bank), margins set from it, the ECO stage as a backstop at 5 ps (top) and 8 ps (bank), and the upper clock nets split at the cause of the 74 ps. Flat timing names the worst hold inside each level.
-     - sixth_pass.rst (section 5), ``scripts/hold_census.tcl``, ``scripts/flat_timing.tcl``
+     - sixth_pass.rst (section 5), seventh_pass.rst (sections 2 and 7: run 20's top +5.4 ps, run 21's bank +7.3 ps at FF), ``scripts/hold_census.tcl``, ``scripts/flat_timing.tcl``
    * - U5
      - The bank's placement leaves the lower third of the core empty (P10).
      - open
@@ -232,8 +232,8 @@ gives the run or test that covers it, and whether it is closed.
    * - U7
      - ``runs/signoff.csv`` holds the fourth pass's figures, which the release 1.1 build would fall outside.
      - open
-     - The final flow is to be built once and recorded with ``signoff run --record`` at both levels before the release build.
-     - none yet
+     - The bank's figures are recorded from run 21 (``signoff run --record``); the top's are to be recorded from the top of the final flow before the release build.
+     - seventh_pass.rst (section 7)
    * - T1
      - Spare flops would join the chains or fail the chain counts, and a spare flop with a tied clock is an unclocked register.
      - closed
