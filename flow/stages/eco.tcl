@@ -137,13 +137,28 @@ proc repair_routed_clock_slew {clock_over} {
   write_metric eco_clock_repairs $count
 }
 
+# ------------------------------------------------------------------
+# Slew and capacitance
+# ------------------------------------------------------------------
+
+# The route stage repairs the design rules on global-routing estimates,
+# and on run 20 three loads of one BUFx2 in the top's spine read 330 ps
+# at SS once extracted, against 320 ps. They are repaired in the same
+# round as the rest, so that one routing serves all.
+set design_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+write_metric design_rule_violations_extracted $design_violations
+
 set changed {}
-if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || [llength $clock_over]} {
+if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || [llength $clock_over] ||
+    $design_violations > 0} {
   set markers_before [router_markers [file join $report_dir eco_drc_before.rpt]]
   write_metric router_markers_before [llength $markers_before]
   remove_fillers
   global_route_over_blocks {global_route -start_incremental -allow_congestion}
   repair_routed_clock_slew $clock_over
+  if {$design_violations > 0} {
+    repair_design
+  }
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
 

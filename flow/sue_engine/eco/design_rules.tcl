@@ -7,10 +7,12 @@
 # estimates with a margin of 20%. On the routed top of run 20 one BUFx2
 # that drives nine loads over 146 um read 330 ps at SS against the
 # constraints' 320 ps (300 ps on placement parasitics), and sign-off's
-# electrical check failed on three of its loads. This step extracts the
-# database that the ECO stage wrote, in a session of its own, and where a
-# pin breaks a slew or capacitance limit on those parasitics, repairs the
-# design rules and routes the changed nets again as the ECO stage does.
+# electrical check failed on three of its loads. The ECO stage repairs
+# such pins in its round, but judges the nets that it adds only once they
+# are routed. This step extracts the database that the ECO stage wrote, in
+# a session of its own, and where a pin still breaks a slew or capacitance
+# limit, repairs the design rules and routes the changed nets again as the
+# ECO stage does. Without a violation it changes nothing.
 
 source [file join [file dirname [info script]] .. .. lib common.tcl]
 source [file join flow $block_name setup.tcl]
