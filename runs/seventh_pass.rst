@@ -89,13 +89,17 @@ It was stopped while DRC and the mutants ran, to free the cores for run
 pins are loads of one BUFx2 (``_49600_``) that drives nine loads over 146
 um of the spine. It read 300 ps on placement parasitics of the final
 database and 330 ps extracted; the route stage, which repairs slew on
-global-routing estimates with a 20% margin, had left it. The top now has an
-ECO step of its own (``flow/sue_engine/eco/design_rules.tcl``) that
-extracts the ECO stage's database in a session of its own and, where a
-pin breaks a slew or capacitance limit on those parasitics, repairs the
-design rules and routes the changed nets again as the ECO stage does. A
-trial on run 20's database read the same three violations and inserted one
-buffer; its routing was stopped unfinished to leave the memory to run 22.
+global-routing estimates with a 20% margin, had left it. The ECO stage now
+counts slew and capacitance violations on the extracted parasitics and
+runs ``repair_design`` in its round, so that one detailed route serves the
+clock, design-rule and timing repairs. After it, an ECO step of the top's
+own (``flow/sue_engine/eco/design_rules.tcl``) extracts the stage's
+database in a session of its own and repairs any violation still left,
+with a routing round of its own. A trial of that step on run 20's
+database, before the ECO stage took the repair over, read the same three
+violations and inserted one buffer; its routing was stopped unfinished to
+leave the memory to run 22. Run 19's routed bank has no such violation,
+so the bank's ECO stage acts as it did for run 21.
 
 3 The top's clock root
 ----------------------
