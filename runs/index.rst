@@ -37,6 +37,7 @@ Run  Level  Commit   Stage reached  WNS ps  TNS ps   Hold   Overflow  DRC     Ar
 19   bank   8db0b07  GDS, sign-off  +69.5   0        +9.1   0         0       2,448           sixth_pass.rst
 20   top    8db0b07  GDS, sign-off  +45.0   0        +5.4   0         0       7,550           seventh_pass.rst
 21   bank   ab0ceb9  GDS, sign-off  +69.5   0        +7.3   0         0       2,449           seventh_pass.rst
+22   top    05d7b1c  routed         +45.2   0        -2.3   0         0       7,527           seventh_pass.rst
 ===  =====  =======  =============  ======  =======  =====  ========  ======  ==============  ===================
 
 Run 1 gives the bank at 8, 16 and 24 combiner entries. Runs 2 and 3 read WNS
@@ -65,7 +66,10 @@ failed electrical on three pins (seventh pass, section 2).
 
 Runs 21 and 22 are the seventh pass. Run 21 is run 19 taken again through
 the ECO stage, which split the detoured clock leaf, and signs off with the
-figures that ``runs/signoff.csv`` now records for the bank.
+figures that ``runs/signoff.csv`` now records for the bank. Run 22 is the
+top on run 21's views; its figures are those of the extracted parasitics
+after detailed routing, ahead of its ECO stage, which was running when the
+record was written.
 
 The power check on the bank of run 10 and the top of run 7, which gave the
 specification its clock-group table, is recorded in ``power_check.rst``.

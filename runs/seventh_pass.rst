@@ -161,14 +161,14 @@ clock power at idle like the free registers. They are now a group of
 their own at each level. On runs 19 and 20 the check read the following
 (milliwatts at idle, typical corner).
 
-==================================  =====  ======  ==========  ===========
+==================================  =====  ======  ===========  ===========
 Group                               Level  Flops   Release 1.0  Runs 19, 20
-==================================  =====  ======  ==========  ===========
+==================================  =====  ======  ===========  ===========
 Spare flops in the banks            bank      288  none         0.94
 Spare flops at the top              top        92  none         0.29
 Gate clock pins, trunk              both           2.79         3.36
 Total                                      27,848  6.73         8.93
-==================================  =====  ======  ==========  ===========
+==================================  =====  ======  ===========  ===========
 
 The engine idles at 11.3% of full load (8.9% in release 1.0, limit 15%).
 The spares add 1.22 mW and the larger tree 0.57 mW. The specification's
@@ -216,7 +216,13 @@ moved one site and one with the pair replaced by a single inverter::
 
 The same patch on run 19 stopped on the five markers of section 4, and a
 second attempt with more router passes was stopped unfinished. The script
-now routes the marked nets again, as the ECO stage does.
+now routes the marked nets again, as the ECO stage does. Run on run 21's
+bank from 09:12 on three threads, beside run 22, it chose the same net and
+spares (setup +677.5 ps, hold +239.2 ps at the driver); its first routing
+round left five new markers on another untouched net (``_13311_``, M3 end
+of line at 75.78, 78.94 um), which its second round took. That round had
+not ended when this record was written, so the patch is not yet signed
+off on a bank of the final flow.
 
 7 Run 21, the bank
 ------------------
@@ -268,3 +274,60 @@ SRAM    6     26.6      ``u_queue_ram.u_macro/rclk``
 flop    2136  37.6      ``cfg_clear_on_drain_q$_DFF_P_/CLK``
 driver  346   35.1      ``u_queue_ram.u_read_gate.u_icg/GCLK``
 ======  ====  ========  ==================================================
+
+8 Run 22, the top
+-----------------
+
+Run 22 is the top on run 21's views, built by ``make top NUM_CORES=14``
+with the flow of commit 05d7b1c; its ECO stage, which had not started when
+commit df3c26b was made, runs that commit's version. The following table
+compares its stages with run 20 (setup at SS after each stage's repair,
+hold at FF).
+
+============================  =======================  =======================
+Figure                        Run 20                   Run 22
+============================  =======================  =======================
+Clock root buffers            none                     3 on ``clk``
+Tree, after repair            +37.1 / +14.6 ps         +29.9 / +14.9 ps
+Global route                  +53.2 / +9.4 ps          +39.1 / +4.9 ps
+Overflow                      0                        0
+Global route use, M3 and M4   80.6, 91.2%              77.8, 88.5%
+Detailed route                2 h 46 min, 12 thr.      2 h 33 min, 14 thr.
+Router markers by pass        14,334 to 0 in 6         14,566 to 0 in 6
+Extracted, ahead of the ECO   +45.0 / +5.4 ps          +45.2 / -2.3 ps
+============================  =======================  =======================
+
+The route stage's hold repair, to a margin of 15 ps, left +4.9 ps at global
+route and the extracted parasitics read -2.3 ps, so the ECO stage repairs
+hold in a round of its own with up to eight passes of the router. No clock
+net is over the ECO stage's target and no pin breaks a slew or
+capacitance limit on the extracted parasitics; the electrical miss of run
+20 did not come back. The ECO stage was routing when this record was
+written, and the top's final stage, sign-off with ``--record`` and own
+checks were still to come.
+
+9 Not done, and weaknesses
+--------------------------
+
+* Run 22 was in its ECO stage when this record was written; its sign-off,
+  record figures, own checks and spare table are still to come, and so is
+  the release build.
+* The hold repair ahead of routing does not reach its margin at the top:
+  +4.9 ps at global route against 15 ps asked, -2.3 ps once extracted.
+  Its cause (the buffer limit of the repair, or setup paths on the same
+  endpoints) was not looked into.
+* The bank's hold at FF is +7.3 ps after its ECO, under the stage's 8 ps
+  backstop, since the round repairs hold before the split nets are routed.
+* The specification's idle tables give release 1.0's figures, so the
+  power check fails on them until they are measured on the release build
+  (section 5).
+* The ECO stage on the bank takes about an hour, two router calls of four
+  passes over the whole bank for six nets, and the router's own check
+  finds markers on nets that the change did not touch (sections 4 and 6).
+* The spare patch is signed off on a development bank only (section 6).
+* Run 20's sign-off was stopped before its DRC and mutant checks.
+* The tree step's cluster size and diameter were kept, not derived from
+  the clock-path limit.
+* Run 21's bank was built with the ECO stage of commit ab0ceb9; the stage
+  of commit df3c26b differs only in its design-rule repair, which finds
+  nothing to repair on run 19's routed bank.

@@ -32,8 +32,10 @@ and clock slew checks pass, and `runs/signoff.csv` records its figures.
 The top of the same flow before its last fixes (run 20, commit 8db0b07)
 routed to 0 markers and failed sign-off's electrical check on three data
 pins and the own clock slew check on its clock port's net; both are mended
-in the flow (commits 8e05190 and 05d7b1c), and run 22, the top on the
-mended flow, was being routed when this was written. `runs/sixth_pass.rst`
+in the flow (commits 8e05190, 05d7b1c and df3c26b). Run 22, the top on
+the mended flow, routed to 0 markers in 2 h 33 min on 14 threads and was
+in its ECO stage, repairing a hold miss of -2.3 ps at FF on the extracted
+parasitics, when this was written. `runs/sixth_pass.rst`
 and `runs/seventh_pass.rst` record these runs. Every figure in the table
 below is still release 1.0's.
 
@@ -85,9 +87,10 @@ listed with their cover in `doc/design_review.rst`.
 
 Open:
 
-- Release 1.1: run 22 (the top on the final flow), its record figures
-  (the top's rows of `runs/signoff.csv` are still the fourth pass's), and
-  the release build.
+- Release 1.1: run 22's ECO stage and everything after it, its record
+  figures (the top's rows of `runs/signoff.csv` are still the fourth
+  pass's), the specification's idle tables measured on the release build,
+  and the release build itself.
 - On run 20 the clock slew check fails on the clock port's net (78.4 ps at
   SS against 57 ps) and sign-off's electrical check on three loads of one
   BUFx2 (330 ps against 320 ps at SS). Run 21's bank passes both. On
@@ -101,8 +104,8 @@ Open:
   (`tests/formal/run_mutant27.sh`, run in CI) shows that it changes no
   output.
 - The metal-only fix with the spares passed its `[frozen]` sign-off run
-  on a development bank of the sixth pass, not on a bank of the final
-  flow (`runs/seventh_pass.rst`, section 6).
+  on a development bank of the sixth pass; on run 21's bank it was still
+  routing when this was written (`runs/seventh_pass.rst`, section 6).
 - The ECO stage's repair path has ended clean in a forced round on the
   bank (`runs/fifth_pass.rst`, section 9) and on run 21, where it split a
   clock leaf; on the top it has not yet run a round.
