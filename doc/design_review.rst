@@ -202,7 +202,7 @@ gives the run or test that covers it, and whether it is closed.
    * - U1
      - Release 1.0 has no spare cells, so any fix after the base layers are frozen would be a full respin.
      - open
-     - Spare clusters at both levels after global placement (324 cells in a bank, 920 at the top), a generated table of every spare, and the chain counts taking spare flops apart. A spare inverter pair patched into a data net in metal alone passed sign-off with a ``[frozen]`` section keeping the base layers and the logic, on a development bank of the sixth pass; the frozen check failed on a moved spare and on a changed function.
+     - Spare clusters at both levels after global placement (324 cells in a bank, 920 at the top), a generated table of every spare, and the chain counts taking spare flops apart. A spare inverter pair patched into a data net in metal alone passes sign-off's frozen check (base layers and logic) on run 21's bank, and 22 further checks on a development bank of the sixth pass; the frozen check failed on a moved spare and on a changed function.
      - sixth_pass.rst (section 2), seventh_pass.rst (section 6), integration notes (section 6.3), ``scripts/spare_table.tcl``, ``scripts/spare_eco.tcl``, ``.ci/run``
    * - U2
      - The top's tree step named each split clock buffer and its net alike, and the ECO stage read 1,001 annotation warnings and went on.

@@ -220,9 +220,17 @@ now routes the marked nets again, as the ECO stage does. Run on run 21's
 bank from 09:12 on three threads, beside run 22, it chose the same net and
 spares (setup +677.5 ps, hold +239.2 ps at the driver); its first routing
 round left five new markers on another untouched net (``_13311_``, M3 end
-of line at 75.78, 78.94 um), which its second round took. That round had
-not ended when this record was written, so the patch is not yet signed
-off on a bank of the final flow.
+of line at 75.78, 78.94 um), and its second round, on that net, left none
+(2 h 50 min in all, on three threads beside run 22's route). All 47,200
+cells kept their places, masters and orientations, and the driver's slack
+went to +641.2 ps (setup) and +253.1 ps (hold). Sign-off's frozen check
+against run 21 passed::
+
+   PASS  frozen       2 of 2 items passed, 54 s
+   figures: cells_added=2 cells_removed=2 cells_resized=0 cells_moved=0 nets_rerouted=160
+
+Only the frozen check was run on this patch; the other 22 checks were run
+on the development bank's patch alone.
 
 7 Run 21, the bank
 ------------------
@@ -324,7 +332,8 @@ checks were still to come.
 * The ECO stage on the bank takes about an hour, two router calls of four
   passes over the whole bank for six nets, and the router's own check
   finds markers on nets that the change did not touch (sections 4 and 6).
-* The spare patch is signed off on a development bank only (section 6).
+* The spare patch on run 21's bank was judged by the frozen check only;
+  the whole set of checks ran on the development bank's patch (section 6).
 * Run 20's sign-off was stopped before its DRC and mutant checks.
 * The tree step's cluster size and diameter were kept, not derived from
   the clock-path limit.

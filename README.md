@@ -103,9 +103,10 @@ Open:
   undecided; an induction proof on a cut of the top
   (`tests/formal/run_mutant27.sh`, run in CI) shows that it changes no
   output.
-- The metal-only fix with the spares passed its `[frozen]` sign-off run
-  on a development bank of the sixth pass; on run 21's bank it was still
-  routing when this was written (`runs/seventh_pass.rst`, section 6).
+- The metal-only fix with the spares passes sign-off's frozen check on
+  run 21's bank (base layers and logic unchanged); the other checks were
+  run on the same patch of a development bank only
+  (`runs/seventh_pass.rst`, section 6).
 - The ECO stage's repair path has ended clean in a forced round on the
   bank (`runs/fifth_pass.rst`, section 9) and on run 21, where it split a
   clock leaf; on the top it has not yet run a round.
