@@ -39,6 +39,40 @@ detailed_placement
 check_placement
 
 # ------------------------------------------------------------------
+# Hold on the new route
+# ------------------------------------------------------------------
+
+# Legalizing the repair and routing again moves what the repair read on
+# the first route: on the top of run 22 hold was repaired to its 15 ps
+# margin and read +4.9 ps at FF after the second route (-2.3 ps once
+# extracted), so the ECO stage had to repair hold with a round of
+# detailed routing. So each route is read again, and while the worst
+# hold is under route_hold_floor (the margin less 3 ps) hold is repaired
+# again, legalized and routed once more, up to route_hold_rounds times.
+# The ECO stage's hold margin stays as the backstop. The repair runs
+# before fill: with fill removed after a route, the resizer stops on an
+# inconsistent parasitics state (EST-0104).
+foreach {name value} [list route_hold_floor [expr {$hold_margin - 3.0}] route_hold_rounds 2] {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+for {set round 0} {1} {incr round} {
+  grt::clear_route_guides
+  write_metric overflow_round_$round [route_overflow]
+  estimate_parasitics -global_routing
+  set hold [sta::worst_slack -min]
+  write_metric hold_wns_ps_round_$round [format %.1f $hold]
+  if {$hold >= $route_hold_floor || $round >= $route_hold_rounds} {
+    break
+  }
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  check_placement
+}
+write_metric route_hold_repairs $round
+
+# ------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------
 
