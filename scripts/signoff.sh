@@ -20,7 +20,7 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 BUILD_DIR="${BUILD_DIR:-build}"
 BANK_SIGNOFF_JOBS="${BANK_SIGNOFF_JOBS:-1}"
-TOP_SIGNOFF_JOBS="${TOP_SIGNOFF_JOBS:-8}"
+TOP_SIGNOFF_JOBS="${TOP_SIGNOFF_JOBS:-12}"
 LOG_DIR="$BUILD_DIR/signoff_logs"
 RECORD=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
