@@ -1,0 +1,160 @@
+.. ============================================================================
+.. eighth_pass.rst
+.. The flow of release 1.1 built once from an empty build folder, for its record
+.. ============================================================================
+
+Eighth pass
+===========
+
+1 Runs and commits
+------------------
+
+The eighth pass builds the flow of release 1.1 once from an empty build
+folder and records its sign-off figures in ``runs/signoff.csv``, so that
+the release can be cut from a clean build of the commit that holds them.
+Run 23 is the bank and run 24 the top, both of commit e9a0f06 (RTL frozen
+at cfaeefd, constraints, lock and bench as at commit a26dc35), with
+``NUM_CORES=14`` on a machine of 15 cores. ``build/`` was a link to an
+empty folder under ``/var/cache``. The bank was built by ``make bank``
+and the top by ``make signoff`` with ``SIGNOFF_RECORD=1``, which found the
+bank up to date, started the bank's sign-off phase beside the top's build
+and the top's phase after it.
+
+The bank was begun three times before run 23 in the same folder: the
+first was stopped in detailed routing to add the route stage's hold
+reading of section 2, the second stopped on its own on the parasitics
+state of section 2, and the third carried the trial of section 3 and was
+stopped in detailed routing. Run 23's bank stages all ran from its
+floorplan on, in one ``make bank`` of the committed flow; its synthesized
+netlist is the first attempt's, whose stamp held.
+
+2 Hold read again after the route stage's last route
+----------------------------------------------------
+
+The route stage repairs timing on the estimates of its first global
+route, then legalizes the repair and routes the whole design again. The
+second route moves the hold of paths near the repair: on run 22's top the
+stage repaired hold at FF to its 15 ps margin and read +4.9 ps after the
+second route, and -2.3 ps once extracted, so the ECO stage had to repair
+hold with a routing round of its own. The stage now reads hold after each
+route, and while the worst hold is under ``route_hold_floor`` (the margin
+less 3 ps) it repairs hold again on that route's estimates, legalizes and
+routes once more, up to ``route_hold_rounds`` (2) times, before the fill.
+The ECO stage's hold margin stays as the backstop.
+
+On run 23's bank the second route read +11.9 ps at FF; one round added
+one hold buffer, and the third route read +15.1 ps. The extracted
+parasitics then read +11.9 ps, where run 19 read +9.1 ps.
+
+The repair runs before the fill is placed: with fill removed after a
+route, ``repair_timing`` stopped on an inconsistent parasitics state
+(EST-0104), also after the parasitics were estimated again.
+
+3 A clock split at global route, tried and dropped
+--------------------------------------------------
+
+The bank's detoured clock leaf (``clknet_3_7__leaf_u_combiner.head_clk``,
+section 4 of the seventh pass) is already visible at global route: on
+the global-routing parasitics of the stage's last route its far loads
+read 57.2 ps at SS, against 25.4 ps on the first route. The first route
+takes the net from its driver up to M4, M5 and M6 and across to the ten
+loads 14 um east (6.9 fF of wire); the route after the repair runs it
+down M3 from y = 71.8 um to 61.0 um, along M4 and back up M3 (11.6 fF).
+
+A trial split every clock net over 90% of the clock-path limit on each
+route's estimates, as the ECO stage does on the extracted ones, and
+routed again. It did not mend the net: each half, and each half of those,
+read 56.4 to 57.2 ps again after the next route, four clones later, while
+the splits moved the leaf's clock and hold fell to -20.0 ps at FF. The
+trial was dropped; the ECO stage's split on the extracted parasitics,
+where the detailed route of the clone does not take the detour, stays.
+Why the global router takes this leaf round after the repair was not
+found.
+
+4 Run 23, the bank
+------------------
+
+==============================  ===================================================
+Stage                           Run 23
+==============================  ===================================================
+Floorplan, placement, tree      14 s, 215 s, 132 s; 324 spare cells in 18 clusters,
+                                6 clock nets split at the tree
+Route stage                     99 s; hold +11.9 ps, one round, +15.1 ps at FF
+Detailed route                  30 min 37 s on 14 threads, markers by pass
+                                4,649 / 916 / 697 / 37 / 2 / 0
+Extracted, ahead of the ECO     setup +68.5 ps, hold +11.9 ps at FF; one clock
+                                net at 58.5 ps SS, over 51.3 ps
+ECO stage                       62 min: the leaf split (clone ``clksplit_6``),
+                                6 nets routed again; new markers 7 on 7 nets
+                                after the first routing, 3 on 4 nets after the
+                                second, none after the third
+Final                           setup +68.0 ps at SS, hold +7.4 ps at FF and
+                                +31.0 ps at SS; 47,201 instances, cell area
+                                2,448.5 um2, utilization 54.5%
+==============================  ===================================================
+
+The spare table written from run 23's final database
+(``make spares BLOCK=sue_bank``) is the committed
+``doc/spare_cells_sue_bank.rst`` byte for byte.
+
+Hold at FF falls from +11.9 ps to +7.4 ps through the ECO stage, as in
+run 21 (+9.1 to +7.3 ps): the stage repairs hold before it routes the
+split leaf, so the hold after its routing is not held to its backstop of
+8 ps. It stays above the 5 ps aimed at.
+
+The bank's sign-off ran with ``--record`` in its own run (one job, beside
+the top's build, 1 h 44 min) and gave::
+
+   SIGNOFF PASS sue_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +68.0 ps at SS (``flight_row[7]`` to the queue's read clock gate
+enable) and hold +7.4 ps at FF (``u_combiner.entry_local[42]`` to the SI
+pin of ``u_combiner.head_match[6]``, the scan hop of run 21), +18.0 ps at
+TT and +31.0 ps at SS. The bank's rows of ``runs/signoff.csv`` now hold
+run 23's figures: cell area 2,413.08 um2, wire length 132,970 um, 22.60
+mW, setup 0.067969 ns and hold 0.007381 ns; run 21's differed by less than
+1.6 ps and 0.04% of area and wire. The record check is not judged in a
+recording run.
+
+The scan shift check passed (2 chains, 2,100 flops, 36 spare flops off
+the chains, 39 s), and so did the clock slew check at every kind of pin,
+corner and mode (295 s). The worst pins at TT:
+
+======  ====  ========  ==================================================
+Kind    Pins  TT ps     Worst pin
+======  ====  ========  ==================================================
+buffer  297   38.3      ``clksplit_6/A``
+gate    48    29.1      ``u_table_ram0.u_gate.u_icg/CLK``
+SRAM    6     26.6      ``u_queue_ram.u_macro/rclk``
+flop    2136  36.9      ``cfg_clear_on_drain_q$_DFF_P_/CLK`` (40.7 ps at SS)
+driver  346   35.1      ``u_queue_ram.u_read_gate.u_icg/GCLK``
+======  ====  ========  ==================================================
+
+5 Run 24, the top
+-----------------
+
+Run 24 is the top on run 23's views. The following table compares its
+stages with run 22 (setup at SS after each stage's repair, hold at FF).
+
+============================  =======================  =======================
+Figure                        Run 22                   Run 24
+============================  =======================  =======================
+Placement                     -                        301 s; 920 spare cells in
+                                                       46 clusters, setup +9.0 ps
+Tree, after repair            +29.9 / +14.9 ps         +30.5 / +14.8 ps
+Clock nets split at the tree  -                        123, 4 bank-pin nets left
+                                                       over the target (43.4 to
+                                                       56.6 ps estimated)
+Route stage, hold at FF       +4.9 ps after the        +7.6 ps after the second
+                              second route             route; 115 hold buffers,
+                                                       +12.2 ps after the third
+Route stage, setup; overflow  +39.1 ps; 0              +35.1 ps; 0
+Route stage time              -                        13 min 36 s
+============================  =======================  =======================
+
+.. TOP_ROUTED
+
+6 Not done, and weaknesses
+--------------------------
+
+.. WEAK

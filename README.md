@@ -158,7 +158,9 @@ banks have only their RTL ports and no timing arcs.
 
 Stages are redone when the content of their inputs changes, not their dates.
 The flow runs floorplan, placement (with spare cells, scan stitching and
-port buffers), clock tree, routing, an ECO stage that repairs timing misses
+port buffers), clock tree, global routing with timing repair (hold is
+read again after each route and repaired again while it is under the
+margin less 3 ps), detailed routing, an ECO stage that repairs timing misses
 and clock slew over the constraints' limit on extracted parasitics, at the
 top a step that repairs data slew and capacitance there too, and a final
 stage that writes the database, DEF, netlist and SPEF; the GDS is streamed
@@ -169,7 +171,7 @@ by KLayout.
 `scripts/signoff.sh` runs `signoff run` on the bank and then on the top,
 and the checks that the command does not make. Its bank phase (the bank's
 run and scan shift) needs only the bank's build, so `make signoff` runs it
-while the top is built; its top phase runs the top's sign-off (8 jobs)
+while the top is built; its top phase runs the top's sign-off (12 jobs)
 beside the own checks, and then sums up both phases. Each step keeps its
 log and a verdict file in `build/signoff_logs`, and a step with no verdict
 counts as failed. Each check fails on a missing file, a crash or an unread
