@@ -26,18 +26,17 @@ except for the date in the SPEF header.
 Release 1.1 is in progress: spare cells at both levels, a clock-path
 transition limit with a tree step that builds to it and an ECO stage that
 mends what routing puts over it, hold margins set from a census of release
-1.0, and a bank placement that uses the lower third of its core. Its bank
-(run 21, commit ab0ceb9) gives SIGNOFF PASS with 28 checks, its scan shift
-and clock slew checks pass, and `runs/signoff.csv` records its figures.
-The top of the same flow before its last fixes (run 20, commit 8db0b07)
-routed to 0 markers and failed sign-off's electrical check on three data
-pins and the own clock slew check on its clock port's net; both are mended
-in the flow (commits 8e05190, 05d7b1c and df3c26b). Run 22, the top on
-the mended flow, routed to 0 markers in 2 h 33 min on 14 threads and was
-in its ECO stage, repairing a hold miss of -2.3 ps at FF on the extracted
-parasitics, when this was written. `runs/sixth_pass.rst`
-and `runs/seventh_pass.rst` record these runs. Every figure in the table
-below is still release 1.0's.
+1.0 and read again after each global route, and a bank placement that uses
+the lower third of its core. The flow of release 1.1 (commit e9a0f06) was
+built once from an empty build folder (`runs/eighth_pass.rst`): its bank,
+run 23, gives SIGNOFF PASS with 28 checks in a `--record` run, its scan
+shift and clock slew checks pass, and `runs/signoff.csv` records its
+figures (setup +68.0 ps, hold +7.4 ps at FF). Its top, run 24, reached
++35.1 ps of setup and +12.2 ps of hold at FF at global route, with no
+overflow, and was in detailed routing when this was written; the top's
+rows of `runs/signoff.csv` are still the fourth pass's. Runs 20 to 22
+(`runs/sixth_pass.rst`, `runs/seventh_pass.rst`) are the earlier builds
+of this flow. Every figure in the table below is still release 1.0's.
 
 The RTL is frozen at commit cfaeefd. A later change to `rtl/` needs a reason
 from a report, a review finding or a failing test, given in its commit.
@@ -87,18 +86,19 @@ listed with their cover in `doc/design_review.rst`.
 
 Open:
 
-- Release 1.1: run 22's ECO stage and everything after it, its record
-  figures (the top's rows of `runs/signoff.csv` are still the fourth
-  pass's), the specification's idle tables measured on the release build,
-  and the release build itself.
+- Release 1.1: the top of the final flow (run 24) to GDS, its sign-off
+  with `--record` and own checks, the specification's idle tables measured
+  on that build, and then the release build itself from a clean clone of
+  the commit that records both levels.
 - On run 20 the clock slew check fails on the clock port's net (78.4 ps at
   SS against 57 ps) and sign-off's electrical check on three loads of one
   BUFx2 (330 ps against 320 ps at SS). Run 21's bank passes both. On
   release 1.0 the clock slew check fails at both levels (the bank's SRAM
   clock gates, 78 ps at TT, and 67 top tree buffer inputs, up to 113 ps);
   sign-off reads the flops only.
-- Hold at FF: release 1.0's top +0.2 ps; run 20's top +5.4 ps and run 21's
-  bank +7.3 ps, after the bank's ECO split its detoured clock leaf.
+- Hold at FF: release 1.0's top +0.2 ps; run 20's top +5.4 ps; run 23's
+  bank +7.4 ps, under the ECO stage's 8 ps backstop, since that stage
+  repairs hold before it routes the clock leaf that it splits.
 - Top mutant 27 survives sign-off's mutant check, whose own proof of it is
   undecided; an induction proof on a cut of the top
   (`tests/formal/run_mutant27.sh`, run in CI) shows that it changes no
@@ -108,8 +108,11 @@ Open:
   run on the same patch of a development bank only
   (`runs/seventh_pass.rst`, section 6).
 - The ECO stage's repair path has ended clean in a forced round on the
-  bank (`runs/fifth_pass.rst`, section 9) and on run 21, where it split a
-  clock leaf; on the top it has not yet run a round.
+  bank (`runs/fifth_pass.rst`, section 9) and on runs 21 and 23, where it
+  split a clock leaf that global routing takes round; on the top it has
+  not yet ended a round. On run 23 it took 62 minutes, three calls of the
+  router over the whole bank for six nets and the markers that the
+  router's own check then finds on nets it did not touch.
 - The bank's spread leaves the area beside its west lower table macro
   empty, and its setup is 21 ps lower than release 1.0's (+69.5 ps).
 
