@@ -71,6 +71,20 @@ where the detailed route of the clone does not take the detour, stays.
 Why the global router takes this leaf round after the repair was not
 found.
 
+A second trial, on run 23's global-routed bank in a session of its own,
+split the leaf inside an incremental global route (``global_route
+-start_incremental``, the split, legalization, ``-end_incremental``), as
+the ECO stage does. Both halves then read 19.4 and 15.2 ps at SS, and hold
+at FF fell from +15.1 to +13.5 ps; the fill placed afterwards changed
+neither. The same steps written into the route stage, after its last full
+route, gave a different result on the same bank: two nets still over and
+hold -20.0 ps at FF, on one thread as on two. The cause of the difference
+was not found in this pass, so that version of the route stage was not
+committed and the ECO stage still makes the split. In the trial,
+``repair_timing -hold`` after the incremental route stopped on the
+inconsistent parasitics state (EST-0104), so hold could not be repaired
+again there.
+
 4 Run 23, the bank
 ------------------
 
@@ -152,9 +166,37 @@ Route stage, setup; overflow  +39.1 ps; 0              +35.1 ps; 0
 Route stage time              -                        13 min 36 s
 ============================  =======================  =======================
 
-.. TOP_ROUTED
+Detailed routing began at 15:21 on 14 threads, beside the bank's
+sign-off. Its first pass ended with 14,491 violations after 40 min 32 s
+(run 22: 14,566) and its second with 1,674 after 47 min 36 s; it was in
+its third pass when this record was written, so run 24's routed figures,
+its ECO stage, sign-off with ``--record`` and own checks are not in this
+record, and the top's rows of ``runs/signoff.csv`` are still the fourth
+pass's.
 
 6 Not done, and weaknesses
 --------------------------
 
-.. WEAK
+* Run 24, the top of the final flow, was in detailed routing when this
+  record was written (section 5). Its record figures, sign-off, own
+  checks, the spare table of the top and the specification's idle tables
+  measured on it are still to come, and so is the release build.
+* A clean build of this flow takes longer than a session allows for a
+  release: on this machine the bank took 1 h 43 min from floorplan to views (ECO
+  stage 62 min, three calls of the router over the whole bank for six
+  nets), and the top's route stage 14 min and its first two router passes
+  88 min. With the top's sign-off (about an hour) the build for the
+  record and the release build each need more than the six hours before
+  a landing. The bank's ECO round is the first to remove: the split of
+  section 3 inside an incremental global route would take it away, once
+  the route stage reproduces the trial's result.
+* The bank's hold at FF is +7.4 ps after its ECO stage, under the stage's
+  8 ps backstop: the stage repairs hold before it routes the split leaf
+  (section 4).
+* The global router takes one clock leaf of the bank round after the
+  repair (section 3); its cause is not known.
+* The router's own check finds markers on nets that the ECO stage did not
+  touch after each of its routing calls (7, then 3, then none on run 23);
+  their cause is not known.
+* The tree step's cluster size and diameter were kept, not derived from
+  the clock-path limit.
