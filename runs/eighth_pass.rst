@@ -78,8 +78,14 @@ the ECO stage does. Both halves then read 19.4 and 15.2 ps at SS, and hold
 at FF fell from +15.1 to +13.5 ps; the fill placed afterwards changed
 neither. The same steps written into the route stage, after its last full
 route, gave a different result on the same bank: two nets still over and
-hold -20.0 ps at FF, on one thread as on two. The cause of the difference
-was not found in this pass, so that version of the route stage was not
+hold -20.0 ps at FF, on one thread as on two. There the halves read 57.2
+and 57.1 ps, the leaf's own figures before the split to 0.1 ps, while the
+clone's net carried 1.6 fF of wire behind a BUFx12: the stage's timing
+seems to keep the slews from before the incremental route, also after
+the parasitics were estimated again from placement and then from the
+route, which the session of the trial, with no repair before it, did
+not. The cause was
+not found in this pass, so that version of the route stage was not
 committed and the ECO stage still makes the split. In the trial,
 ``repair_timing -hold`` after the incremental route stopped on the
 inconsistent parasitics state (EST-0104), so hold could not be repaired
