@@ -187,15 +187,14 @@ pass's.
   record was written (section 5). Its record figures, sign-off, own
   checks, the spare table of the top and the specification's idle tables
   measured on it are still to come, and so is the release build.
-* A clean build of this flow takes longer than a session allows for a
-  release: on this machine the bank took 1 h 43 min from floorplan to views (ECO
-  stage 62 min, three calls of the router over the whole bank for six
-  nets), and the top's route stage 14 min and its first two router passes
-  88 min. With the top's sign-off (about an hour) the build for the
-  record and the release build each need more than the six hours before
-  a landing. The bank's ECO round is the first to remove: the split of
-  section 3 inside an incremental global route would take it away, once
-  the route stage reproduces the trial's result.
+* A clean build of this flow takes more than six hours on this machine:
+  the bank took 1 h 43 min from floorplan to views (ECO stage 62 min,
+  three calls of the router over the whole bank for six nets), and the
+  top's route stage 14 min and its first two router passes 88 min, with
+  the top's sign-off (about an hour) still to come after it. The bank's
+  ECO round is the first to remove: the split of section 3 inside an
+  incremental global route would take it away, once the route stage
+  reproduces the trial's result.
 * The bank's hold at FF is +7.4 ps after its ECO stage, under the stage's
   8 ps backstop: the stage repairs hold before it routes the split leaf
   (section 4).
