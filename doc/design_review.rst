@@ -217,7 +217,7 @@ gives the run or test that covers it, and whether it is closed.
    * - U4
      - The top's hold at FF was +0.2 ps, on a crossbar scan hop between leaves clocked 74 ps apart.
      - open
-     - Census of release 1.0 (8 top endpoints under 5 ps at FF, none in the bank), margins set from it, the ECO stage as a backstop at 5 ps (top) and 8 ps (bank), and the upper clock nets split at the cause of the 74 ps. Flat timing names the worst hold inside each level. The route stage reads hold again after each global route and repairs it while it is under the margin less 3 ps (run 23's bank +11.9 to +15.1 ps, run 24's top +7.6 to +12.2 ps at global route); the bank's final hold is +7.4 ps at FF, under the 8 ps backstop. The top of the final flow is not yet routed.
+     - Census of release 1.0 (8 top endpoints under 5 ps at FF, none in the bank), margins set from it, the ECO stage as a backstop at 5 ps (top) and 8 ps (bank), and the upper clock nets split at the cause of the 74 ps. Flat timing names the worst hold inside each level. The route stage reads hold again after each global route and repairs it while it is under the margin less 3 ps (run 23's bank +11.9 to +15.1 ps, run 24's top +7.6 to +12.2 ps at global route); the bank's final hold is +7.4 ps at FF, under the 8 ps backstop. Run 24's top read +5.0 ps at FF once extracted, 7.2 ps under its last global route as in run 22; a higher floor for the top did not lift the figure after the next route (trial, eighth pass section 5), so the top still reaches the ECO stage's hold round.
      - sixth_pass.rst (section 5), seventh_pass.rst (sections 2 and 7: run 20's top +5.4 ps, run 21's bank +7.3 ps at FF), eighth_pass.rst (sections 2, 4 and 5), ``scripts/hold_census.tcl``, ``scripts/flat_timing.tcl``
    * - U5
      - The bank's placement leaves the lower third of the core empty (P10).

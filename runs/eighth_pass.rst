@@ -173,20 +173,51 @@ Route stage time              -                        13 min 36 s
 ============================  =======================  =======================
 
 Detailed routing began at 15:21 on 14 threads, beside the bank's
-sign-off. Its first pass ended with 14,491 violations after 40 min 32 s
-(run 22: 14,566) and its second with 1,674 after 47 min 36 s; it was in
-its third pass when this record was written, so run 24's routed figures,
-its ECO stage, sign-off with ``--record`` and own checks are not in this
-record, and the top's rows of ``runs/signoff.csv`` are still the fourth
-pass's.
+sign-off, and ended clean after 1 h 57 min in five passes (14,491 /
+1,674 / 849 / 28 / 0 violations; run 22 took 2 h 33 min on the earlier
+machine, in six). The extracted parasitics read +40.4 ps of setup
+and +5.0 ps of hold at FF, no clock net over the ECO stage's target and
+no design-rule violation. The hold was under the ECO stage's margin of 5
+ps by less than 0.05 ps, so the stage began its hold round; it was
+stopped in its router check to free the machine for the trial below, so
+run 24 has no ECO stage, GDS, sign-off or own checks, and the top's rows
+of ``runs/signoff.csv`` are still the fourth pass's.
+
+============================  =======================  =======================
+Figure                        Run 22                   Run 24
+============================  =======================  =======================
+Hold at FF, last global       +4.9 ps                  +12.2 ps
+route
+Hold at FF, extracted         -2.3 ps                  +5.0 ps
+Setup at SS, extracted        +45.2 ps                 +40.4 ps
+Detailed route                2 h 33 min, 14 thr.,     1 h 57 min, 14 thr.,
+                              6 passes                 5 passes
+============================  =======================  =======================
+
+The worst hold at FF fell 7.2 ps from the last global route to the
+extracted parasitics in both runs, where the bank's fell 3.2 ps. A trial
+of the route stage on run 24's tree database, in a folder of its own, set
+the top's floor at 14 ps (the ECO margin of 5 ps, the 7.2 ps drop and 1.8
+ps to spare) with up to three rounds. The worst hold at FF after each
+route read +7.6, +12.2, +9.6 and +9.9 ps, with 115, 45 and 57 hold
+buffers between them: each full route after a repair moves the worst
+endpoint by several ps either way, so repairing again to the same 15 ps
+margin does not lift the figure after the next route. The setting was not
+kept. What would lift it, a larger repair margin at the top or a repair
+inside an incremental route, was not tried; the incremental route is the
+one that stopped the resizer in section 3.
 
 6 Not done, and weaknesses
 --------------------------
 
-* Run 24, the top of the final flow, was in detailed routing when this
-  record was written (section 5). Its record figures, sign-off, own
-  checks, the spare table of the top and the specification's idle tables
-  measured on it are still to come, and so is the release build.
+* Run 24, the top, routed clean but read +5.0 ps of hold at FF once
+  extracted, just under the ECO stage's margin, and its ECO round was
+  stopped (section 5). The route stage's hold rounds do not lift the
+  top's worst hold after its last route by more than the variation
+  between routes, so the top reaches the ECO stage's hold round, whose
+  time on the top is not known. The top's record figures,
+  sign-off, own checks, spare table and the specification's idle tables
+  measured on it are still to come.
 * A clean build of this flow takes more than six hours on this machine:
   the bank took 1 h 43 min from floorplan to views (ECO stage 62 min,
   three calls of the router over the whole bank for six nets), and the

@@ -39,6 +39,7 @@ Run  Level  Commit   Stage reached  WNS ps  TNS ps   Hold   Overflow  DRC     Ar
 21   bank   ab0ceb9  GDS, sign-off  +69.5   0        +7.3   0         0       2,449           seventh_pass.rst
 22   top    05d7b1c  routed         +45.2   0        -2.3   0         0       7,527           seventh_pass.rst
 23   bank   e9a0f06  GDS, sign-off  +68.0   0        +7.4   0         0       2,449           eighth_pass.rst
+24   top    e9a0f06  routed         +40.4   0        +5.0   0         0       7,538           eighth_pass.rst
 ===  =====  =======  =============  ======  =======  =====  ========  ======  ==============  ===================
 
 Run 1 gives the bank at 8, 16 and 24 combiner entries. Runs 2 and 3 read WNS
@@ -72,9 +73,11 @@ top on run 21's views; its figures are those of the extracted parasitics
 after detailed routing, ahead of its ECO stage, which was running when the
 record was written.
 
-Run 23 is the eighth pass's bank, the flow of release 1.1 built from an
-empty build folder; it signs off with the figures that
-``runs/signoff.csv`` now records for the bank.
+Runs 23 and 24 are the eighth pass, the flow of commit e9a0f06 built from
+an empty build folder. Run 23, the bank, signs off with the figures that
+``runs/signoff.csv`` now records for the bank. Run 24, the top, gives the
+extracted figures after detailed routing; its area is the route stage's,
+and its ECO stage was stopped.
 
 The power check on the bank of run 10 and the top of run 7, which gave the
 specification its clock-group table, is recorded in ``power_check.rst``.

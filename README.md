@@ -31,9 +31,10 @@ the lower third of its core. The flow of release 1.1 (commit e9a0f06) was
 built once from an empty build folder (`runs/eighth_pass.rst`): its bank,
 run 23, gives SIGNOFF PASS with 28 checks in a `--record` run, its scan
 shift and clock slew checks pass, and `runs/signoff.csv` records its
-figures (setup +68.0 ps, hold +7.4 ps at FF). Its top, run 24, reached
-+35.1 ps of setup and +12.2 ps of hold at FF at global route, with no
-overflow, and was in detailed routing when this was written; the top's
+figures (setup +68.0 ps, hold +7.4 ps at FF). Its top, run 24, routed
+clean in 1 h 57 min on 14 threads and read +40.4 ps of setup and +5.0 ps
+of hold at FF once extracted, just under the ECO stage's 5 ps margin, so
+its ECO stage began a hold round, which was stopped unfinished; the top's
 rows of `runs/signoff.csv` are still the fourth pass's. Runs 20 to 22
 (`runs/sixth_pass.rst`, `runs/seventh_pass.rst`) are the earlier builds
 of this flow. Every figure in the table below is still release 1.0's.
@@ -86,10 +87,11 @@ listed with their cover in `doc/design_review.rst`.
 
 Open:
 
-- Release 1.1: the top of the final flow (run 24) to GDS, its sign-off
-  with `--record` and own checks, the specification's idle tables measured
-  on that build, and then the release build itself from a clean clone of
-  the commit that records both levels.
+- Release 1.1: the top of the final flow to GDS (run 24 stopped in its
+  ECO stage's hold round), its sign-off with `--record` and own checks,
+  the specification's idle tables measured on that build, and then the
+  release build itself from a clean clone of the commit that records
+  both levels. A clean build of this flow takes more than six hours.
 - On run 20 the clock slew check fails on the clock port's net (78.4 ps at
   SS against 57 ps) and sign-off's electrical check on three loads of one
   BUFx2 (330 ps against 320 ps at SS). Run 21's bank passes both. On
