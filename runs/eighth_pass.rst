@@ -194,6 +194,11 @@ Detailed route                2 h 33 min, 14 thr.,     1 h 57 min, 14 thr.,
                               6 passes                 5 passes
 ============================  =======================  =======================
 
+.. figure:: pictures/sue_engine_run24_spine_congestion.png
+
+   Run 24's spine at global route, routing use by tile (route stage of
+   commit e9a0f06). Run 20's is ``pictures/sue_engine_run20_spine_congestion.png``.
+
 The worst hold at FF fell 7.2 ps from the last global route to the
 extracted parasitics in both runs, where the bank's fell 3.2 ps. A trial
 of the route stage on run 24's tree database, in a folder of its own, set
