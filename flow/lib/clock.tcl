@@ -341,3 +341,75 @@ proc repair_clock_slew {} {
   write_metric clock_cells_upsized $sized
   write_metric clock_nets_over_target $left
 }
+
+# ------------------------------------------------------------------
+# Clock nets on routed parasitics
+# ------------------------------------------------------------------
+
+# Every clock net whose worst load reads over fraction of the clock-path
+# limit at the slow corner on the parasitics at hand, from the root down:
+# net, driver, loads and slew of each. The route stage reads global-routing
+# parasitics, the ECO stage extracted ones.
+proc clock_nets_over {fraction} {
+  if {![info exists ::clock_path_transition]} {
+    error "the constraints state no clock_path_transition"
+  }
+  set target [expr {$::clock_path_transition * $fraction}]
+  set over {}
+  foreach level [clock_net_levels] {
+    foreach net $level {
+      lassign [clock_loads $net] driver loads
+      if {$driver eq "NULL" || ![llength $loads]} continue
+      set slew [worst_load_slew $loads]
+      if {$slew > $target} {
+        lappend over $net $driver $loads $slew
+      }
+    }
+  }
+  return $over
+}
+
+# A net that can be split (two or more loads behind a tree buffer or a
+# clock gate, not on a clock port's net), or whose driver has a larger
+# cell on its ladder
+proc clock_net_splittable {driver loads} {
+  expr {[llength $loads] >= $::clock_split_loads && ![on_port_net $driver] &&
+        ([is_clock_buffer $driver] || [is_clock_gate $driver])}
+}
+
+proc clock_net_repairable {driver loads} {
+  expr {[clock_net_splittable $driver $loads] ||
+        [larger_clock_cell [[$driver getMaster] getName]] ne ""}
+}
+
+# Splits each net of a clock_nets_over list as in the tree step, or gives
+# its driver the next larger cell, in one pass; the caller legalizes and
+# routes. Each line starts with the label. Returns the count of repairs.
+proc repair_routed_clock_slew {clock_over label} {
+  set db [ord::get_db]
+  set count 0
+  foreach {net driver loads slew} $clock_over {
+    set old [[$driver getMaster] getName]
+    set branches 0
+    foreach iterm $loads {
+      if {[is_clock_buffer [$iterm getInst]] || [is_clock_gate [$iterm getInst]]} {
+        incr branches
+      }
+    }
+    if {[clock_net_splittable $driver $loads]} {
+      set clone [split_clock_net $net $driver $loads [expr {$branches == 0}]]
+      puts [format "%s %s: %.1f ps at %d loads, %s split, clone %s" $label [$net getName] $slew \
+        [llength $loads] $old [$clone getName]]
+      incr count
+    } elseif {[set new [larger_clock_cell $old]] ne ""} {
+      $driver swapMaster [$db findMaster $new]
+      puts [format "%s %s: %.1f ps at %d loads, %s %s to %s" $label [$net getName] $slew \
+        [llength $loads] [$driver getName] $old $new]
+      incr count
+    } else {
+      puts [format "%s %s: %.1f ps at %d loads, driven by %s, left" $label [$net getName] $slew \
+        [llength $loads] $old]
+    }
+  }
+  return $count
+}
