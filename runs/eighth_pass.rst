@@ -50,8 +50,8 @@ The repair runs before the fill is placed: with fill removed after a
 route, ``repair_timing`` stopped on an inconsistent parasitics state
 (EST-0104), also after the parasitics were estimated again.
 
-3 A clock split at global route, tried and dropped
---------------------------------------------------
+3 A clock split at global route
+-------------------------------
 
 The bank's detoured clock leaf (``clknet_3_7__leaf_u_combiner.head_clk``,
 section 4 of the seventh pass) is already visible at global route: on
@@ -66,8 +66,7 @@ route's estimates, as the ECO stage does on the extracted ones, and
 routed again. It did not mend the net: each half, and each half of those,
 read 56.4 to 57.2 ps again after the next route, four clones later, while
 the splits moved the leaf's clock and hold fell to -20.0 ps at FF. The
-trial was dropped; the ECO stage's split on the extracted parasitics,
-where the detailed route of the clone does not take the detour, stays.
+trial was dropped.
 Why the global router takes this leaf round after the repair was not
 found.
 
@@ -84,12 +83,21 @@ clone's net carried 1.6 fF of wire behind a BUFx12: the stage's timing
 seems to keep the slews from before the incremental route, also after
 the parasitics were estimated again from placement and then from the
 route, which the session of the trial, with no repair before it, did
-not. The cause was
-not found in this pass, so that version of the route stage was not
-committed and the ECO stage still makes the split. In the trial,
+not. The cause was found later in the pass: after the stage's repairs
+the timer keeps its delays from before the incremental route until they
+are marked invalid (``sta::delays_invalid``). With that, the stage read
+19.4 and 15.2 ps on the halves, no clock net over and +13.5 ps of hold at
+FF on run 23's tree database, as the trial did. Commit e42aef5 makes this
+the route stage: the clock nets that the last global route puts over 90%
+of the clock-path limit are split or upsized with the ECO stage's rules,
+inside an incremental route, and the final full route after the fill is
+dropped, since fill takes only free sites. The ECO stage keeps the same
+check on the extracted parasitics as a backstop. In the trial,
 ``repair_timing -hold`` after the incremental route stopped on the
-inconsistent parasitics state (EST-0104), so hold could not be repaired
-again there.
+inconsistent parasitics state (EST-0104), so hold is not repaired again
+after the split. This version was checked at global route only: runs 23
+and 24 were built before it, and none of its builds had been through
+detailed routing, the ECO stage or sign-off when this record was written.
 
 4 Run 23, the bank
 ------------------
@@ -228,9 +236,10 @@ one that stopped the resizer in section 3.
   three calls of the router over the whole bank for six nets), and the
   top's route stage 14 min and its first two router passes 88 min, with
   the top's sign-off (about an hour) still to come after it. The bank's
-  ECO round is the first to remove: the split of section 3 inside an
-  incremental global route would take it away, once the route stage
-  reproduces the trial's result.
+  ECO round is the first to remove: the route stage of commit e42aef5
+  (section 3) splits the leaf before detailed routing, which should
+  leave the ECO stage nothing to do on the bank; no routed bank of it
+  exists yet.
 * The bank's hold at FF is +7.4 ps after its ECO stage, under the stage's
   8 ps backstop: the stage repairs hold before it routes the split leaf
   (section 4).
