@@ -14,7 +14,7 @@ foreach corner {slow fast} {
 }
 
 # A block without margins of its own is repaired to zero slack.
-foreach {name value} {eco_setup_margin 0 eco_hold_margin 0 eco_droute_iterations 3 routed_clock_fraction 0.9} {
+foreach {name value} {eco_setup_margin 0 eco_hold_margin 0 eco_droute_iterations 3 eco_clock_fraction 0.9} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -83,14 +83,59 @@ proc router_markers {report} {
 # Clock slew
 # ------------------------------------------------------------------
 
-# The route stage splits or upsizes the clock nets that its last global
-# route puts over routed_clock_fraction of the clock-path limit; this is
-# the backstop on the extracted parasitics, with the same rules
-# (clock_nets_over and repair_routed_clock_slew in the clock library). On
-# the routed bank of run 19 ten registers of one leaf read 59.9 ps at SS
-# against an estimate of 24.7 ps on placement parasitics.
-set clock_over [clock_nets_over $routed_clock_fraction]
+# The tree step judges clock nets on placement parasitics, and the router
+# can take a leaf through the lower layers: on the routed bank of run 19
+# ten registers of one leaf read 59.9 ps at SS against an estimate of
+# 24.7 ps, behind 2.7 kohm of wire. Every clock net over
+# eco_clock_fraction of the clock-path limit on the extracted parasitics
+# is split as in the tree step, or its driver upsized, in one pass from
+# the root, and routed again with the timing repair.
+if {![info exists clock_path_transition]} {
+  error "the constraints state no clock_path_transition"
+}
+set clock_target [expr {$clock_path_transition * $eco_clock_fraction}]
+set clock_over {}
+foreach level [clock_net_levels] {
+  foreach net $level {
+    lassign [clock_loads $net] driver loads
+    if {$driver eq "NULL" || ![llength $loads]} continue
+    set slew [worst_load_slew $loads]
+    if {$slew > $clock_target} {
+      lappend clock_over $net $driver $loads $slew
+    }
+  }
+}
 write_metric clock_nets_over_target_extracted [expr {[llength $clock_over] / 4}]
+
+proc repair_routed_clock_slew {clock_over} {
+  set db [ord::get_db]
+  set count 0
+  foreach {net driver loads slew} $clock_over {
+    set old [[$driver getMaster] getName]
+    set branches 0
+    foreach iterm $loads {
+      if {[is_clock_buffer [$iterm getInst]] || [is_clock_gate [$iterm getInst]]} {
+        incr branches
+      }
+    }
+    if {[llength $loads] >= $::clock_split_loads && ![on_port_net $driver] &&
+        ([is_clock_buffer $driver] || [is_clock_gate $driver])} {
+      set clone [split_clock_net $net $driver $loads [expr {$branches == 0}]]
+      puts [format "ECO clock %s: %.1f ps at %d loads, %s split, clone %s" [$net getName] $slew \
+        [llength $loads] $old [$clone getName]]
+      incr count
+    } elseif {[set new [larger_clock_cell $old]] ne ""} {
+      $driver swapMaster [$db findMaster $new]
+      puts [format "ECO clock %s: %.1f ps at %d loads, %s %s to %s" [$net getName] $slew \
+        [llength $loads] [$driver getName] $old $new]
+      incr count
+    } else {
+      puts [format "ECO clock %s: %.1f ps at %d loads, driven by %s, left" [$net getName] $slew \
+        [llength $loads] $old]
+    }
+  }
+  write_metric eco_clock_repairs $count
+}
 
 # ------------------------------------------------------------------
 # Slew and capacitance
@@ -110,7 +155,7 @@ if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || [lle
   write_metric router_markers_before [llength $markers_before]
   remove_fillers
   global_route_over_blocks {global_route -start_incremental -allow_congestion}
-  write_metric eco_clock_repairs [repair_routed_clock_slew $clock_over "ECO clock"]
+  repair_routed_clock_slew $clock_over
   if {$design_violations > 0} {
     repair_design
   }

@@ -4,7 +4,6 @@
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. lib common.tcl]
-source [file join [file dirname [info script]] .. lib clock.tcl]
 source [file join flow $block_name setup.tcl]
 source [file join [file dirname [info script]] .. lib pictures.tcl]
 reset_metrics
@@ -60,8 +59,7 @@ foreach {name value} [list route_hold_floor [expr {$hold_margin - 3.0}] route_ho
 }
 for {set round 0} {1} {incr round} {
   grt::clear_route_guides
-  set overflow [route_overflow]
-  write_metric overflow_round_$round $overflow
+  write_metric overflow_round_$round [route_overflow]
   estimate_parasitics -global_routing
   set hold [sta::worst_slack -min]
   write_metric hold_wns_ps_round_$round [format %.1f $hold]
@@ -73,69 +71,19 @@ for {set round 0} {1} {incr round} {
   check_placement
 }
 write_metric route_hold_repairs $round
-write_metric overflow $overflow
-
-# ------------------------------------------------------------------
-# Clock nets that the route takes round
-# ------------------------------------------------------------------
-
-# The tree step judges clock nets on placement parasitics, and the global
-# route can take a leaf round: on the bank of run 23 the route after the
-# repair took clknet_3_7__leaf_u_combiner.head_clk down M3 and along M4
-# 11 um below its loads, 57.2 ps at SS on its global-routing parasitics
-# (58.5 ps once extracted) against 25.4 ps on the first route, and the ECO
-# stage had to split it with three calls of the detailed router over the
-# whole bank. A full route again takes each half of a split round too,
-# while an incremental route of the changed nets does not (19.4 and
-# 15.2 ps on that leaf). So the clock nets that the last route puts over
-# routed_clock_fraction of the clock-path limit are split or upsized as
-# in the ECO stage and routed incrementally. Hold, which the split moves
-# (+15.1 to +13.5 ps at FF on that bank), is read but not repaired here:
-# in a trial the resizer stopped on an inconsistent parasitics state
-# (EST-0104) after the incremental route, so the ECO stage's margin
-# covers it.
-foreach {name value} {routed_clock_fraction 0.9} {
-  if {![info exists $name]} {
-    set $name $value
-  }
-}
-set clock_over [clock_nets_over $routed_clock_fraction]
-write_metric clock_nets_over_target_groute [expr {[llength $clock_over] / 4}]
-set repairable {}
-foreach {net driver loads slew} $clock_over {
-  if {[clock_net_repairable $driver $loads]} {
-    lappend repairable $net $driver $loads $slew
-  } else {
-    puts [format "GRT clock %s: %.1f ps at %d loads, driven by %s, left" [$net getName] $slew \
-      [llength $loads] [[$driver getMaster] getName]]
-  }
-}
-if {[llength $repairable]} {
-  global_route_over_blocks {global_route -start_incremental -allow_congestion}
-  write_metric route_clock_repairs [repair_routed_clock_slew $repairable "GRT clock"]
-  detailed_placement
-  check_placement
-  global_route_over_blocks {global_route -end_incremental -allow_congestion}
-  estimate_parasitics -global_routing
-  # After the stage's repairs the timer kept the slews from before the
-  # incremental route (57.2 ps on both halves) until its delays were
-  # marked invalid.
-  sta::delays_invalid
-  write_metric clock_nets_over_target_groute_after [expr {[llength [clock_nets_over $routed_clock_fraction]] / 4}]
-  write_metric hold_wns_ps_clock_repair [format %.1f [sta::worst_slack -min]]
-}
 
 # ------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------
 
 # Filler and decap go in ahead of detailed routing, so that the router
-# sees them and no decap lands on a wire. Fill takes only free sites and
-# has no signal pin, so the route stands: a route again would undo the
-# incremental one above.
+# sees them and no decap lands on a wire.
 filler_placement $fill_cells
 global_connect
 check_placement
+grt::clear_route_guides
+write_metric overflow [route_overflow]
+estimate_parasitics -global_routing
 report_stage
 report_corners
 
