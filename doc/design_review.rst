@@ -212,7 +212,7 @@ gives the run or test that covers it, and whether it is closed.
    * - U3
      - Sign-off reads clock slew at the flops only; a drain clock gate stood at 59.8 ps at TT, read by no check.
      - open
-     - A clock-path limit of 57 ps at SS in the constraints, derived from release 1.0's ratios, and a tree step that builds to it; the ECO stage splits or upsizes what routing puts over 90% of it, and the top's clock port gets root buffers. An own check reads every clock pin at each corner and mode and fails ``make signoff``; it fails on release 1.0 and on run 20 (the clock port's net, 78.4 ps at SS), and passes on runs 21 and 23's banks. The route stage now splits a clock net that its last global route takes round inside an incremental route (commit e42aef5, run to global route only).
+     - A clock-path limit of 57 ps at SS in the constraints, derived from release 1.0's ratios, and a tree step that builds to it; the ECO stage splits or upsizes what routing puts over 90% of it, and the top's clock port gets root buffers. An own check reads every clock pin at each corner and mode and fails ``make signoff``; it fails on release 1.0 and on run 20 (the clock port's net, 78.4 ps at SS), and passes on runs 21 and 23's banks. A split of such a net in the route stage, inside an incremental global route, was tried and reverted (eighth pass, section 3).
      - sixth_pass.rst (section 4), seventh_pass.rst (sections 3, 4 and 7), eighth_pass.rst (sections 3 and 4), ``scripts/clock_slew.tcl``
    * - U4
      - The top's hold at FF was +0.2 ps, on a crossbar scan hop between leaves clocked 74 ps apart.

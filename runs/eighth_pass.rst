@@ -83,21 +83,19 @@ clone's net carried 1.6 fF of wire behind a BUFx12: the stage's timing
 seems to keep the slews from before the incremental route, also after
 the parasitics were estimated again from placement and then from the
 route, which the session of the trial, with no repair before it, did
-not. The cause was found later in the pass: after the stage's repairs
-the timer keeps its delays from before the incremental route until they
-are marked invalid (``sta::delays_invalid``). With that, the stage read
-19.4 and 15.2 ps on the halves, no clock net over and +13.5 ps of hold at
-FF on run 23's tree database, as the trial did. Commit e42aef5 makes this
-the route stage: the clock nets that the last global route puts over 90%
-of the clock-path limit are split or upsized with the ECO stage's rules,
-inside an incremental route, and the final full route after the fill is
-dropped, since fill takes only free sites. The ECO stage keeps the same
-check on the extracted parasitics as a backstop. In the trial,
-``repair_timing -hold`` after the incremental route stopped on the
-inconsistent parasitics state (EST-0104), so hold is not repaired again
-after the split. This version was checked at global route only: runs 23
-and 24 were built before it, and none of its builds had been through
-detailed routing, the ECO stage or sign-off when this record was written.
+not. Marking the timer's delays invalid after the incremental route
+(``sta::delays_invalid``) gave, in a direct run of the stage script on
+run 23's tree database that also printed the two nets' slews, 19.4 and
+15.2 ps on the halves, no clock net over and +13.5 ps of hold at FF, as
+the trial did. Commit e42aef5 made this the route stage, with the final
+full route after the fill dropped. Run by ``make`` from an empty folder
+(an offscreen GUI session, 14 threads, without the printing), the same
+stage read the figures from before the split again: two nets over and
+-20.0 ps of hold at FF. The timer's state after the incremental route is
+not understood, so the change was reverted and the flow is e9a0f06's
+again; the ECO stage still makes the split. In the trial, ``repair_timing
+-hold`` after the incremental route stopped on the inconsistent
+parasitics state (EST-0104).
 
 4 Run 23, the bank
 ------------------
@@ -236,10 +234,9 @@ one that stopped the resizer in section 3.
   three calls of the router over the whole bank for six nets), and the
   top's route stage 14 min and its first two router passes 88 min, with
   the top's sign-off (about an hour) still to come after it. The bank's
-  ECO round is the first to remove: the route stage of commit e42aef5
-  (section 3) splits the leaf before detailed routing, which should
-  leave the ECO stage nothing to do on the bank; no routed bank of it
-  exists yet.
+  ECO round is the first to remove: a split of the leaf inside an
+  incremental global route in the route stage would take it away, once
+  the stage reads the timing after it reliably (section 3).
 * The bank's hold at FF is +7.4 ps after its ECO stage, under the stage's
   8 ps backstop: the stage repairs hold before it routes the split leaf
   (section 4).

@@ -114,9 +114,9 @@ Open:
   split a clock leaf that global routing takes round; on the top it has
   not yet ended a round. On run 23 it took 62 minutes, three calls of the
   router over the whole bank for six nets and the markers that the
-  router's own check then finds on nets it did not touch. The route
-  stage of commit e42aef5 makes that split before detailed routing; it
-  has been run to global route only.
+  router's own check then finds on nets it did not touch. A split in the
+  route stage, inside an incremental global route, was tried and
+  reverted (`runs/eighth_pass.rst`, section 3).
 - The bank's spread leaves the area beside its west lower table macro
   empty, and its setup is 21 ps lower than release 1.0's (+69.5 ps).
 
@@ -167,8 +167,7 @@ Stages are redone when the content of their inputs changes, not their dates.
 The flow runs floorplan, placement (with spare cells, scan stitching and
 port buffers), clock tree, global routing with timing repair (hold is
 read again after each route and repaired again while it is under the
-margin less 3 ps, and clock nets that the last route takes round are
-split inside an incremental route), detailed routing, an ECO stage that repairs timing misses
+margin less 3 ps), detailed routing, an ECO stage that repairs timing misses
 and clock slew over the constraints' limit on extracted parasitics, at the
 top a step that repairs data slew and capacitance there too, and a final
 stage that writes the database, DEF, netlist and SPEF; the GDS is streamed
