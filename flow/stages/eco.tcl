@@ -148,6 +148,131 @@ proc repair_routed_clock_slew {clock_over} {
 set design_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 write_metric design_rule_violations_extracted $design_violations
 
+# ------------------------------------------------------------------
+# Hold by a slower threshold flavour
+# ------------------------------------------------------------------
+
+# A hold miss under eco_hold_margin is first mended without routing: cells
+# on its data path take the slower threshold flavour of the same cell
+# (SLVT to LVT, LVT to RVT), whose layout differs from the faster one's
+# only in the threshold implant layer, so that every wire stays as routed.
+# On run 24's top one endpoint read +5.0 ps at FF, just under the 5 ps
+# margin, and the routing round that it began was still in the router's
+# first pass over the whole top after 21 minutes, on the 619 markers that
+# the router's own check finds on the read-back database. There one swap
+# (the endpoint's last gate, a NOR2x1) gave +5.7 ps. A swap stays only
+# where the worst setup slack and the slew and capacitance violations
+# stay as they were and the endpoint's hold rises. Any miss left, and
+# every other repair, goes to the routing round below.
+
+# The slower threshold flavour of a standard cell, of the same layout:
+# SLVT to LVT, LVT to RVT; "" where there is none.
+proc slower_flavour {master_name} {
+  if {![regexp {^(.+)_ASAP7_75t_(SL|L|R)$} $master_name -> base flavour]} {
+    return ""
+  }
+  set next [dict get {SL L L R R {}} $flavour]
+  if {$next eq "" || [[ord::get_db] findMaster ${base}_ASAP7_75t_$next] eq "NULL"} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_$next
+}
+
+# The cells of a path's data part, from the endpoint back to the launching
+# register or input port (the path's pins run from the endpoint back, and
+# go on through the launching clock).
+proc data_path_insts {path} {
+  set insts {}
+  foreach pin [lrange [$path pins] 1 end] {
+    if {[get_property $pin is_port]} break
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL"} {
+      error "hold swap: no instance for pin [get_full_name $pin]"
+    }
+    if {[[$inst getMaster] isSequential]} break
+    if {$inst ni $insts} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+proc design_rule_count {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
+# Gives cells on the data paths of hold endpoints under margin (ps) the
+# slower flavour, one cell at a time from the endpoint back, until the
+# endpoint reaches the margin. A swap is undone where the worst setup
+# slack falls under setup_floor (ps), the slew and capacitance violations
+# rise, or the endpoint's hold does not rise. Returns the swaps kept, each
+# as instance, old master, new master.
+proc swap_hold_paths {margin setup_floor max_swaps} {
+  set db [ord::get_db]
+  set kept {}
+  set tried [dict create]
+  set done [dict create]
+  set rules_before [design_rule_count]
+  while {[llength $kept] < $max_swaps} {
+    # Path objects do not outlive a change to the design, so each pass
+    # takes the worst endpoint not yet done, with its cells, and asks again.
+    set endpoint ""
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                        -slack_max $margin -sort_by_slack] {
+      set path [$path_end path]
+      set pin [lindex [$path pins] 0]
+      if {![dict exists $done [get_full_name $pin]]} {
+        set endpoint $pin
+        set insts [data_path_insts $path]
+        break
+      }
+    }
+    if {$endpoint eq ""} break
+    set endpoint_name [get_full_name $endpoint]
+    dict set done $endpoint_name 1
+    foreach inst $insts {
+      set name [$inst getName]
+      if {[dict exists $tried $name] || [$inst isDoNotTouch]} continue
+      dict set tried $name 1
+      set master [$inst getMaster]
+      set old [$master getName]
+      set new [slower_flavour $old]
+      if {$new eq ""} continue
+      set before [get_property $endpoint slack_min]
+      $inst swapMaster [$db findMaster $new]
+      set after [get_property $endpoint slack_min]
+      set setup [sta::worst_slack -max]
+      if {$setup < $setup_floor || [design_rule_count] > $rules_before || $after <= $before} {
+        $inst swapMaster $master
+        continue
+      }
+      lappend kept [list $name $old $new]
+      puts [format "HOLD swap %s %s to %s: %s %+.2f to %+.2f ps, setup %+.1f ps" $name $old $new \
+        $endpoint_name $before $after $setup]
+      if {$after >= $margin || [llength $kept] >= $max_swaps} break
+    }
+  }
+  return $kept
+}
+
+if {![info exists eco_hold_swap_limit]} {
+  set eco_hold_swap_limit 200
+}
+set hold_swaps {}
+if {$hold_before < $eco_hold_margin} {
+  set hold_swaps [swap_hold_paths $eco_hold_margin $setup_before $eco_hold_swap_limit]
+  # A swapped cell keeps its place and wires, so a round does not route
+  # its nets again.
+  foreach swap $hold_swaps {
+    set inst [$block findInst [lindex $swap 0]]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set setup_before [sta::worst_slack -max]
+  set hold_before  [sta::worst_slack -min]
+  write_metric hold_wns_ps_swapped [format %.1f $hold_before]
+}
+write_metric eco_hold_swaps [llength $hold_swaps]
+
 set changed {}
 if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || [llength $clock_over] ||
     $design_violations > 0} {
