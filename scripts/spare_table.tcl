@@ -133,7 +133,8 @@ if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
 set port_net [$clock_port getNet]
 
 # The tree buffer that drives a clock pin's net, when the tree's buffers
-# (the builder's clkbuf and delaybuf, the slew repair's clksplit) lead from
+# (the builder's clkbuf and delaybuf, the slew repair's clksplit, the root
+# buffers clkroot on the top's clock port) lead from
 # it back to the clock port with no gate in between; empty otherwise.
 proc tree_driver {iterm} {
   global port_net
@@ -149,7 +150,7 @@ proc tree_driver {iterm} {
         set driver [$other getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(clkbuf|delaybuf|clksplit)_} [$driver getName]] ||
+    if {$driver eq "" || ![regexp {^(clkbuf|delaybuf|clksplit|clkroot)_} [$driver getName]] ||
         ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
       return ""
     }
