@@ -13,8 +13,20 @@ set_wire_rc -clock -layer M5
 
 set_routing_resources
 
+# A level may route resistance-aware (groute_resistance_aware): OpenROAD's
+# global router keeps only the clock nets above the leaves on the clock
+# layers and routes each leaf as a signal net, mostly on M2 and M3, and
+# the resistance-aware router takes the leaves up to M4 to M6.
+if {![info exists groute_resistance_aware]} {
+  set groute_resistance_aware 0
+}
+
 proc route_overflow {} {
-  global_route_over_blocks {tee -variable log {global_route -allow_congestion -verbose}}
+  set options {-allow_congestion -verbose}
+  if {$::groute_resistance_aware} {
+    lappend options -resistance_aware
+  }
+  global_route_over_blocks [list tee -variable log [list global_route {*}$options]]
   if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
     error "global route printed no congestion summary"
   }

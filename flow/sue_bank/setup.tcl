@@ -107,6 +107,15 @@ set min_routing_layer       M2
 set max_routing_layer       M6
 set min_clock_routing_layer M4
 set groute_adjustment       0.25
+# The global router routes clock leaves as signal nets, mostly on M2 and M3
+# (run 23: 3,632 of 4,377 um of leaf wire). After the route stage's repair
+# it took one combiner leaf 11 um round on M3 (57.2 ps at SS against the
+# clock-path limit of 57 ps), and the ECO stage had to split it and route
+# the bank again (62 minutes). Resistance-aware routing takes the leaves up
+# (first route: 1,128 um of clock guides on M2 and M3, against 4,179): in a
+# trial of the route stage that leaf read 25.1 ps, no clock net was over
+# 90% of the limit, and hold at FF read +15.0 ps without a second repair.
+set groute_resistance_aware 1
 # Repair before detailed routing keeps slew 20% under the limit, since one
 # net of the first pass read 10% over it once extracted.
 set repair_slew_margin      20

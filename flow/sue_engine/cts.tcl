@@ -51,9 +51,15 @@
 # 78.4 and 76.0 ps at SS (limit 57). The port gets a chain of root
 # buffers, the first at the pin and one every clock_root_step on the way
 # to the middle of its loads, ahead of the slew repair. A port whose loads
-# lie within one step (reg_clk, 23 um) is left.
+# lie within one step (reg_clk, 23 um) is left. The top has rows in its
+# spine only, so on run 25 all three buffers were legalized to the spine's
+# lower edge and the port's net still ran 100.9 um on M7, into a BUFx24
+# whose input read 58.0 ps at SS. The first buffer, the port's only load,
+# is a BUFx12, whose input pin is lighter: on run 25's parasitics it read
+# 52.9 ps there (BUFx16f and BUFx12f 57.9 ps).
 set clock_root_step 40.0
 set clock_root_cell BUFx24_ASAP7_75t_L
+set clock_root_first_cell BUFx12_ASAP7_75t_L
 
 set lane_leaf_span      40.0
 set lane_skew_tolerance 12.0
@@ -171,7 +177,7 @@ proc report_lane_branches {title} {
 }
 
 proc buffer_clock_ports {} {
-  global clock_root_step clock_root_cell
+  global clock_root_step clock_root_cell clock_root_first_cell
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set count 0
@@ -199,7 +205,8 @@ proc buffer_clock_ports {} {
       set fraction [expr {double($index) / $steps}]
       set location [list [um [expr {round($x + ($x1 - $x) * $fraction)}]] \
                          [um [expr {round($y + ($y1 - $y) * $fraction)}]]]
-      insert_buffer -buffer_cell $clock_root_cell -net $driven -load_pins $pins -location $location \
+      set cell [expr {$index == 0 ? $clock_root_first_cell : $clock_root_cell}]
+      insert_buffer -buffer_cell $cell -net $driven -load_pins $pins -location $location \
         -buffer_name clkroot_${port}_$index -net_name clkroot_net_${port}_$index
       # insert_buffer appends a number to the net name that it is given.
       set new_net [[lindex $loads 0] getNet]
