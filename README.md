@@ -26,18 +26,23 @@ except for the date in the SPEF header.
 Release 1.1 is in progress: spare cells at both levels, a clock-path
 transition limit with a tree step that builds to it and an ECO stage that
 mends what routing puts over it, hold margins set from a census of release
-1.0 and read again after each global route, and a bank placement that uses
-the lower third of its core. The flow of release 1.1 (commit e9a0f06) was
-built once from an empty build folder (`runs/eighth_pass.rst`): its bank,
-run 23, gives SIGNOFF PASS with 28 checks in a `--record` run, its scan
-shift and clock slew checks pass, and `runs/signoff.csv` records its
-figures (setup +68.0 ps, hold +7.4 ps at FF). Its top, run 24, routed
-clean in 1 h 57 min on 14 threads and read +40.4 ps of setup and +5.0 ps
-of hold at FF once extracted, just under the ECO stage's 5 ps margin, so
-its ECO stage began a hold round, which was stopped unfinished; the top's
-rows of `runs/signoff.csv` are still the fourth pass's. Runs 20 to 22
-(`runs/sixth_pass.rst`, `runs/seventh_pass.rst`) are the earlier builds
-of this flow. Every figure in the table below is still release 1.0's.
+1.0 and read again after each global route, an ECO stage that mends a
+hold miss by a slower threshold flavour before it routes anything, and a
+bank placement that uses the lower third of its core. Its flow was built
+from an empty build folder (`runs/eighth_pass.rst`): the bank, run 23,
+gives SIGNOFF PASS with 28 checks in a `--record` run. Its top, run 24,
+routed clean, and run 25 took it through the ECO stage of commit 5b83d8b
+(one threshold swap, no routing round) to GDS and a `--record` sign-off
+(`runs/ninth_pass.rst`): SIGNOFF PASS with 29 checks, setup +53.7 ps,
+hold +7.5 ps at FF. `runs/signoff.csv` records both levels. On run 25 the
+project's own clock slew check fails at one pin, the clock port's net
+(58.0 ps at SS against the constraints' 57 ps), so `make signoff` of that
+flow would fail, and a clean build of it takes more than six hours. The
+flow at the head of `main` changes the top's first clock root buffer and
+routes the bank resistance-aware (`runs/ninth_pass.rst`, sections 3 and
+6); it has not yet been built to the end, so both levels are to be built
+and recorded again before the release build. Every figure in the table
+below is still release 1.0's.
 
 The RTL is frozen at commit cfaeefd. A later change to `rtl/` needs a reason
 from a report, a review finding or a failing test, given in its commit.
@@ -87,18 +92,20 @@ listed with their cover in `doc/design_review.rst`.
 
 Open:
 
-- Release 1.1: the top of the final flow to GDS (run 24 stopped in its
-  ECO stage's hold round), its sign-off with `--record` and own checks,
-  the specification's idle tables measured on that build, and then the
-  release build itself from a clean clone of the commit that records
-  both levels. A clean build of this flow takes more than six hours.
-- On run 20 the clock slew check fails on the clock port's net (78.4 ps at
-  SS against 57 ps) and sign-off's electrical check on three loads of one
-  BUFx2 (330 ps against 320 ps at SS). Run 21's bank passes both. On
-  release 1.0 the clock slew check fails at both levels (the bank's SRAM
-  clock gates, 78 ps at TT, and 67 top tree buffer inputs, up to 113 ps);
-  sign-off reads the flops only.
-- Hold at FF: release 1.0's top +0.2 ps; run 20's top +5.4 ps; run 23's
+- Release 1.1: both levels of the flow at the head of `main` built and
+  signed off with `--record`, and then the release build itself from a
+  clean clone of the commit that records them. The flow of runs 23 and 25
+  takes more than six hours from an empty folder, of which the bank's ECO
+  round is 62 minutes.
+- The clock slew check fails on run 25's top at the clock port's net
+  (58.0 ps at SS against 57 ps; the first root buffer stands 101 um from
+  the pin, since the top has no rows between the pin and its spine); every
+  other pin passes, and at TT every kind of pin is under 45 ps. It failed
+  on run 20 at the same net (78.4 ps, before the root buffers) and on
+  release 1.0 at both levels; sign-off reads the flops only. The global
+  router routes clock leaves as signal nets, mostly on M2 and M3, which
+  is the likely cause of the bank's detoured leaf.
+- Hold at FF: release 1.0's top +0.2 ps; run 25's top +7.5 ps; run 23's
   bank +7.4 ps, under the ECO stage's 8 ps backstop, since that stage
   repairs hold before it routes the clock leaf that it splits.
 - Top mutant 27 survives sign-off's mutant check, whose own proof of it is
@@ -112,11 +119,12 @@ Open:
 - The ECO stage's repair path has ended clean in a forced round on the
   bank (`runs/fifth_pass.rst`, section 9) and on runs 21 and 23, where it
   split a clock leaf that global routing takes round; on the top it has
-  not yet ended a round. On run 23 it took 62 minutes, three calls of the
-  router over the whole bank for six nets and the markers that the
-  router's own check then finds on nets it did not touch. A split in the
-  route stage, inside an incremental global route, was tried and
-  reverted (`runs/eighth_pass.rst`, section 3).
+  not yet ended a round (run 25 needed only a threshold swap). On run 23
+  it took 62 minutes, three calls of the router over the whole bank for
+  six nets and the markers that the router's own check then finds on
+  nets it did not touch. A split in the route stage, inside an
+  incremental global route, was tried and reverted
+  (`runs/eighth_pass.rst`, section 3).
 - The bank's spread leaves the area beside its west lower table macro
   empty, and its setup is 21 ps lower than release 1.0's (+69.5 ps).
 
@@ -165,10 +173,12 @@ banks have only their RTL ports and no timing arcs.
 
 Stages are redone when the content of their inputs changes, not their dates.
 The flow runs floorplan, placement (with spare cells, scan stitching and
-port buffers), clock tree, global routing with timing repair (hold is
+port buffers), clock tree, global routing (resistance-aware in the bank) with timing repair (hold is
 read again after each route and repaired again while it is under the
 margin less 3 ps), detailed routing, an ECO stage that repairs timing misses
-and clock slew over the constraints' limit on extracted parasitics, at the
+and clock slew over the constraints' limit on extracted parasitics (a hold
+miss first by the slower threshold flavour of cells on its path, which
+needs no new wiring), at the
 top a step that repairs data slew and capacitance there too, and a final
 stage that writes the database, DEF, netlist and SPEF; the GDS is streamed
 by KLayout.
