@@ -6,18 +6,18 @@ sue_bank,bench_pairs_per_kcycle,8000
 sue_bank,bench_updates_per_kcycle,8000
 sue_bank,bench_workload_end_ns,2488.12
 sue_bank,bench_workload_start_ns,724.122
-sue_bank,cell_area_um2,2413.08
+sue_bank,cell_area_um2,2412.58
 sue_bank,core_area_um2,10082.4
 sue_bank,die_area_um2,10281.1
 sue_bank,excepted_endpoints,0
 sue_bank,exceptions,2
-sue_bank,hold_slack_ns,0.007381
+sue_bank,hold_slack_ns,0.01159
 sue_bank,period_ns,1.176
-sue_bank,power_mw,22.6025
-sue_bank,setup_slack_ns,0.067969
+sue_bank,power_mw,22.5872
+sue_bank,setup_slack_ns,0.058047
 sue_bank,synth_cells,15888
 sue_bank,timed_endpoints,14091
-sue_bank,wire_length_um,132970
+sue_bank,wire_length_um,132956
 sue_engine,bench_cycles,4703
 sue_engine,bench_idle_end_ns,2461.07
 sue_engine,bench_idle_start_ns,109.074
