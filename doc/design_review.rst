@@ -212,7 +212,7 @@ gives the run or test that covers it, and whether it is closed.
    * - U3
      - Sign-off reads clock slew at the flops only; a drain clock gate stood at 59.8 ps at TT, read by no check.
      - open
-     - A clock-path limit of 57 ps at SS in the constraints, derived from release 1.0's ratios, and a tree step that builds to it; the ECO stage splits or upsizes what routing puts over 90% of it, and the top's clock port gets root buffers. An own check reads every clock pin at each corner and mode and fails ``make signoff``; it fails on release 1.0 and on run 20 (the clock port's net, 78.4 ps at SS), and passes on runs 21 and 23's banks. A split of such a net in the route stage, inside an incremental global route, was tried and reverted (eighth pass, section 3). On run 25's top it fails at one pin: the clock port's net, 100.9 um of M7 from the south-edge pin to the first root buffer (a BUFx24, 58.0 ps at SS against 57 ps), since the top has no rows between the pin and the spine; the tree step now takes a BUFx12 there (52.9 ps on run 25's parasitics), not yet built. The global router routes clock leaves as signal nets, on M2 and M3; the bank now routes resistance-aware, which takes them up: a trial on run 23's tree database, routed and extracted, left no clock net over 90% of the limit and its ECO stage nothing to do.
+     - A clock-path limit of 57 ps at SS in the constraints, derived from release 1.0's ratios, and a tree step that builds to it; the ECO stage splits or upsizes what routing puts over 90% of it, and the top's clock port gets root buffers. An own check reads every clock pin at each corner and mode and fails ``make signoff``; it fails on release 1.0 and on run 20 (the clock port's net, 78.4 ps at SS), and passes on runs 21 and 23's banks. A split of such a net in the route stage, inside an incremental global route, was tried and reverted (eighth pass, section 3). On run 25's top it fails at one pin: the clock port's net, 100.9 um of M7 from the south-edge pin to the first root buffer (a BUFx24, 58.0 ps at SS against 57 ps), since the top has no rows between the pin and the spine; the tree step now takes a BUFx12 there (52.9 ps on run 25's parasitics), not yet built. The global router routes clock leaves as signal nets, on M2 and M3; the bank now routes resistance-aware, which takes them up: a trial on run 23's tree database, routed and extracted, left no clock net over 90% of the limit and its ECO stage nothing to do, and run 26, the bank of that flow, passes the clock slew check (flops 29.4 ps at TT, 34.3 ps at SS) with no ECO repair.
      - sixth_pass.rst (section 4), seventh_pass.rst (sections 3, 4 and 7), eighth_pass.rst (sections 3 and 4), ninth_pass.rst (sections 3, 4 and 6), ``scripts/clock_slew.tcl``
    * - U4
      - The top's hold at FF was +0.2 ps, on a crossbar scan hop between leaves clocked 74 ps apart.
@@ -232,8 +232,8 @@ gives the run or test that covers it, and whether it is closed.
    * - U7
      - ``runs/signoff.csv`` holds the fourth pass's figures, which the release 1.1 build would fall outside.
      - open
-     - The bank's figures are recorded from run 23, built from an empty folder, and the top's from run 25, run 24's routed top through the ECO stage of commit 5b83d8b (each ``signoff run --record``, SIGNOFF PASS). Run 25's own clock slew check fails, so the flow changes again and both levels are to be recorded once more before the release build.
-     - eighth_pass.rst (section 4), ninth_pass.rst (sections 1 and 4)
+     - The top's figures are recorded from run 25, run 24's routed top through the ECO stage of commit 5b83d8b, and the bank's from run 26, the bank of commit 635229e built from an empty folder (each ``signoff run --record``, SIGNOFF PASS; run 23's bank rows before it). Run 25's own clock slew check fails, so the top of commit 635229e is to be built and recorded before the release build.
+     - eighth_pass.rst (section 4), ninth_pass.rst (sections 1, 4 and 6)
    * - T1
      - Spare flops would join the chains or fail the chain counts, and a spare flop with a tied clock is an unclocked register.
      - closed

@@ -41,6 +41,7 @@ Run  Level  Commit   Stage reached  WNS ps  TNS ps   Hold   Overflow  DRC     Ar
 23   bank   e9a0f06  GDS, sign-off  +68.0   0        +7.4   0         0       2,449           eighth_pass.rst
 24   top    e9a0f06  routed         +40.4   0        +5.0   0         0       7,538           eighth_pass.rst
 25   top    5b83d8b  GDS, sign-off  +40.4   0        +5.7   0         0       7,538           ninth_pass.rst
+26   bank   635229e  GDS, sign-off  +58.0   0        +11.6  0         0       2,448           ninth_pass.rst
 ===  =====  =======  =============  ======  =======  =====  ========  ======  ==============  ===================
 
 Run 1 gives the bank at 8, 16 and 24 combiner entries. Runs 2 and 3 read WNS
@@ -84,7 +85,10 @@ Run 25 is the ninth pass: run 24's routed top taken through the ECO stage
 of commit 5b83d8b, which mended its one hold miss by a threshold swap
 without a routing round, to GDS and a sign-off with ``--record``. It
 signs off with the figures that ``runs/signoff.csv`` now records for the
-top; its figures in the table are the final stage's.
+top; its figures in the table are the final stage's. Run 26 is the bank
+of commit 635229e, which routes resistance-aware, built from an empty
+build folder and signed off with the figures that ``runs/signoff.csv``
+now records for the bank.
 
 The power check on the bank of run 10 and the top of run 7, which gave the
 specification its clock-group table, is recorded in ``power_check.rst``.

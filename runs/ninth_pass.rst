@@ -285,9 +285,36 @@ built and recorded again before the release build:
 * The top's tree step gives its first clock root buffer, the clock
   port's only load, a BUFx12 (section 4).
 
-Run 26, the bank of commit 635229e, was begun from an empty build folder
-(``make bank NUM_CORES=14``) when this record was written; see section 7
-for what it had reached.
+Run 26 is the bank of commit 635229e, built by ``make bank
+NUM_CORES=14`` from an empty build folder and signed off with
+``--record`` in a run of its own (``SIGNOFF_RECORD=1
+BANK_SIGNOFF_JOBS=10 scripts/signoff.sh bank``). Its route stage and
+detailed route repeat the trial of section 3 to the marker (5,978, 1,124,
+803, 24, 0), and its ECO stage had nothing to do.
+
+==============================  ========================  ========================
+Figure                          Run 23 (e9a0f06)          Run 26 (635229e)
+==============================  ========================  ========================
+Synthesis to views              1 h 43 min                50.6 min
+Route stage; detailed route     99 s; 30.6 min            227 s; 36.4 min
+ECO stage                       split, 3 router calls,    nothing to repair, 44 s
+                                62 min
+Extracted setup / hold at FF    +68.5 / +11.9 ps          +58.0 / +11.6 ps
+Sign-off setup, SS              +68.0 ps                  +58.0 ps
+Sign-off hold, FF               +7.4 ps (scan hop in      +11.6 ps (``u_table``
+                                the combiner)             ``mask_a1[3]`` to
+                                                          ``mask_a2[3]``)
+Cell area, wire                 2,413.08 um2, 132,970 um  2,412.58 um2, 132,956 um
+Clock slew, TT: buffers, flops  38.3, 36.9 ps             34.4, 29.4 ps
+Clock slew, SS: flops           40.7 ps                   34.3 ps
+Sign-off run                    6,257 s, one job          617 s, ten jobs
+==============================  ========================  ========================
+
+Sign-off gives SIGNOFF PASS with 28 checks; IR drop 0.28% VDD, 0.27%
+VSS. The scan shift check (2 chains of 1,050 flops, 36 spare flops off
+the chains) and the clock slew check pass. ``runs/signoff.csv`` holds
+run 26's bank rows and run 25's top rows. The top of commit 635229e is
+still to be built on run 26's views and recorded.
 
 7 Not done, and weaknesses
 --------------------------
@@ -295,15 +322,14 @@ for what it had reached.
 * The own clock slew check fails on run 25 at the clock port's net
   (section 4), so ``make signoff`` of the flow of runs 23 and 25 would
   fail. The fix (commit 635229e) has not been routed yet.
-* Both levels are to be built and recorded again on commit 635229e or
-  later, and the release build is to follow from a clean clone of the
-  commit that records them. A clean build of the flow of runs 23 and 25
-  takes more than six hours here: the bank 1 h 43 min to its views, of
-  which the ECO stage's clock split and routing round take 62 minutes;
-  the top about 2 h 40 min to GDS (detailed routing 1 h 57 min); the
-  top's sign-off 45 minutes on twelve jobs, with the top's release run
-  beside it. Without the bank's ECO round it would be about an hour
-  shorter.
+* The top of commit 635229e is to be built on run 26's views and recorded,
+  and the release build is to follow from a clean clone of the commit that
+  records it. A clean build of the flow of runs 23 and 25 takes more than
+  six hours here: the bank 1 h 43 min to its views, the top about 2 h 40
+  min to GDS (detailed routing 1 h 57 min), the top's sign-off 45 minutes
+  on twelve jobs, with the top's release run beside it. Run 26's bank
+  took 50.6 minutes, so the build of commit 635229e should take about an
+  hour less; that is not yet measured from end to end.
 * Run 25 is not a clean build: run 24's routed database went through the
   ECO stage of the next commit in a build folder whose stamps were
   rewritten by hand (section 1).
@@ -311,8 +337,9 @@ for what it had reached.
   route on a path set by the port budget's reference clock (section 3);
   the top's leaves stay on M2 and M3, and the tree step of both levels
   still estimates leaves as M5.
-* The bank's hold at FF is +7.4 ps after run 23's ECO stage, under the
-  stage's 8 ps backstop (eighth pass, section 4).
+* Run 23's bank held +7.4 ps at FF after its ECO stage, under the stage's
+  8 ps backstop (eighth pass, section 4); run 26 holds +11.6 ps with no
+  ECO repair.
 * The router's own check finds markers on a read-back routed database
   that its own run did not report (619 on the top, 242 on the bank), and
   every ECO routing round works through them again; their cause is not

@@ -34,15 +34,18 @@ gives SIGNOFF PASS with 28 checks in a `--record` run. Its top, run 24,
 routed clean, and run 25 took it through the ECO stage of commit 5b83d8b
 (one threshold swap, no routing round) to GDS and a `--record` sign-off
 (`runs/ninth_pass.rst`): SIGNOFF PASS with 29 checks, setup +53.7 ps,
-hold +7.5 ps at FF. `runs/signoff.csv` records both levels. On run 25 the
-project's own clock slew check fails at one pin, the clock port's net
-(58.0 ps at SS against the constraints' 57 ps), so `make signoff` of that
-flow would fail, and a clean build of it takes more than six hours. The
-flow at the head of `main` changes the top's first clock root buffer and
-routes the bank resistance-aware (`runs/ninth_pass.rst`, sections 3 and
-6); it has not yet been built to the end, so both levels are to be built
-and recorded again before the release build. Every figure in the table
-below is still release 1.0's.
+hold +7.5 ps at FF. On run 25 the project's own clock slew check fails
+at one pin, the clock port's net (58.0 ps at SS against the constraints'
+57 ps), so `make signoff` of that flow would fail, and a clean build of
+it takes more than six hours. The flow at the head of `main` (commit
+635229e) gives the top's first clock root buffer a BUFx12 and routes the
+bank resistance-aware (`runs/ninth_pass.rst`, sections 3 and 6). Its
+bank, run 26, was built from an empty folder in 51 minutes with nothing
+for its ECO stage to do, and gives SIGNOFF PASS with 28 checks in a
+`--record` run (setup +58.0 ps, hold +11.6 ps at FF). `runs/signoff.csv`
+holds run 26's bank rows and run 25's top rows; the top of this flow is
+still to be built and recorded before the release build. Every figure in
+the table below is still release 1.0's.
 
 The RTL is frozen at commit cfaeefd. A later change to `rtl/` needs a reason
 from a report, a review finding or a failing test, given in its commit.
@@ -92,11 +95,11 @@ listed with their cover in `doc/design_review.rst`.
 
 Open:
 
-- Release 1.1: both levels of the flow at the head of `main` built and
-  signed off with `--record`, and then the release build itself from a
-  clean clone of the commit that records them. The flow of runs 23 and 25
-  takes more than six hours from an empty folder, of which the bank's ECO
-  round is 62 minutes.
+- Release 1.1: the top of the flow at the head of `main` built on run
+  26's bank and signed off with `--record`, and then the release build
+  itself from a clean clone of the commit that records both levels. The
+  flow of runs 23 and 25 takes more than six hours from an empty folder;
+  run 26's bank took 51 minutes where run 23's took 1 h 43 min.
 - The clock slew check fails on run 25's top at the clock port's net
   (58.0 ps at SS against 57 ps; the first root buffer stands 101 um from
   the pin, since the top has no rows between the pin and its spine); every
@@ -107,7 +110,8 @@ Open:
   is the likely cause of the bank's detoured leaf.
 - Hold at FF: release 1.0's top +0.2 ps; run 25's top +7.5 ps; run 23's
   bank +7.4 ps, under the ECO stage's 8 ps backstop, since that stage
-  repairs hold before it routes the clock leaf that it splits.
+  repaired hold before it routed the clock leaf that it split; run 26's
+  bank +11.6 ps with nothing for the ECO stage to do.
 - Top mutant 27 survives sign-off's mutant check, whose own proof of it is
   undecided; an induction proof on a cut of the top
   (`tests/formal/run_mutant27.sh`, run in CI) shows that it changes no
