@@ -42,6 +42,7 @@ Run  Level  Commit   Stage reached  WNS ps  TNS ps   Hold   Overflow  DRC     Ar
 24   top    e9a0f06  routed         +40.4   0        +5.0   0         0       7,538           eighth_pass.rst
 25   top    5b83d8b  GDS, sign-off  +40.4   0        +5.7   0         0       7,538           ninth_pass.rst
 26   bank   635229e  GDS, sign-off  +58.0   0        +11.6  0         0       2,448           ninth_pass.rst
+27   top    635229e  global route   +47.2   0        +12.3  0         -       7,627           ninth_pass.rst
 ===  =====  =======  =============  ======  =======  =====  ========  ======  ==============  ===================
 
 Run 1 gives the bank at 8, 16 and 24 combiner entries. Runs 2 and 3 read WNS
@@ -88,7 +89,9 @@ signs off with the figures that ``runs/signoff.csv`` now records for the
 top; its figures in the table are the final stage's. Run 26 is the bank
 of commit 635229e, which routes resistance-aware, built from an empty
 build folder and signed off with the figures that ``runs/signoff.csv``
-now records for the bank.
+now records for the bank. Run 27 is the top of the same commit on run
+26's views; its figures are the route stage's, and its detailed routing
+was running when the record was written.
 
 The power check on the bank of run 10 and the top of run 7, which gave the
 specification its clock-group table, is recorded in ``power_check.rst``.

@@ -316,6 +316,29 @@ the chains) and the clock slew check pass. ``runs/signoff.csv`` holds
 run 26's bank rows and run 25's top rows. The top of commit 635229e is
 still to be built on run 26's views and recorded.
 
+Run 27, the top of commit 635229e on run 26's views (``make top
+NUM_CORES=14`` in the same build folder), was begun at once. Its figures
+up to global routing, against run 24's:
+
+==============================  ====================  ====================
+Figure                          Run 24                Run 27
+==============================  ====================  ====================
+Placement, setup (ideal clock)  +9.0 ps               +0.7 ps
+Tree step, setup / hold at FF   +30.5 / +14.8 ps      +31.5 / +14.9 ps
+Clock nets left over target     4 (bank-pin nets)     2 (bank-pin nets, 65.7
+at the tree                                           and 49.8 ps estimated)
+Route stage: hold after each    +7.6, +12.2 ps        +8.8, +12.3 ps
+route
+Route stage: setup; overflow    +35.1 ps; 0           +47.2 ps; 0
+Cell area after the route       7,538.2 um2           7,627.0 um2
+stage
+Route stage time                13 min 36 s           14 min 42 s
+==============================  ====================  ====================
+
+Its detailed routing began at 22:58 and was still running when this
+record was written; what the port's net reads with its BUFx12 is known
+only once it is routed and extracted.
+
 7 Not done, and weaknesses
 --------------------------
 
