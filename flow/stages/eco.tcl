@@ -107,6 +107,36 @@ foreach level [clock_net_levels] {
 }
 write_metric clock_nets_over_target_extracted [expr {[llength $clock_over] / 4}]
 
+# The move that the repair would make on a net over the target: split,
+# a larger driver, or none.
+proc clock_repair_move {driver loads} {
+  if {[llength $loads] >= $::clock_split_loads && ![on_port_net $driver] &&
+      ([is_clock_buffer $driver] || [is_clock_gate $driver])} {
+    return split
+  }
+  if {[larger_clock_cell [[$driver getMaster] getName]] ne ""} {
+    return upsize
+  }
+  return none
+}
+
+# A net that can be neither split nor given a larger driver is left as
+# routed, and starts no routing round: on run 27's top one such net, a
+# bank's clock pin behind a BUFx24 at 56.4 ps at SS (limit 57 ps), began
+# a round over the whole top that changed no cell and was still in the
+# router's first pass after 50 minutes. The clock slew check still reads
+# every net left here against the limit itself.
+set clock_repairable {}
+foreach {net driver loads slew} $clock_over {
+  if {[clock_repair_move $driver $loads] eq "none"} {
+    puts [format "ECO clock %s: %.1f ps at %d loads, driven by %s, left" [$net getName] $slew \
+      [llength $loads] [[$driver getMaster] getName]]
+  } else {
+    lappend clock_repairable $net $driver $loads $slew
+  }
+}
+write_metric clock_nets_repairable_extracted [expr {[llength $clock_repairable] / 4}]
+
 proc repair_routed_clock_slew {clock_over} {
   set db [ord::get_db]
   set count 0
@@ -118,20 +148,18 @@ proc repair_routed_clock_slew {clock_over} {
         incr branches
       }
     }
-    if {[llength $loads] >= $::clock_split_loads && ![on_port_net $driver] &&
-        ([is_clock_buffer $driver] || [is_clock_gate $driver])} {
+    set move [clock_repair_move $driver $loads]
+    if {$move eq "split"} {
       set clone [split_clock_net $net $driver $loads [expr {$branches == 0}]]
       puts [format "ECO clock %s: %.1f ps at %d loads, %s split, clone %s" [$net getName] $slew \
         [llength $loads] $old [$clone getName]]
       incr count
-    } elseif {[set new [larger_clock_cell $old]] ne ""} {
+    } elseif {$move eq "upsize"} {
+      set new [larger_clock_cell $old]
       $driver swapMaster [$db findMaster $new]
       puts [format "ECO clock %s: %.1f ps at %d loads, %s %s to %s" [$net getName] $slew \
         [llength $loads] [$driver getName] $old $new]
       incr count
-    } else {
-      puts [format "ECO clock %s: %.1f ps at %d loads, driven by %s, left" [$net getName] $slew \
-        [llength $loads] $old]
     }
   }
   write_metric eco_clock_repairs $count
@@ -274,13 +302,13 @@ if {$hold_before < $eco_hold_margin} {
 write_metric eco_hold_swaps [llength $hold_swaps]
 
 set changed {}
-if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || [llength $clock_over] ||
+if {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin || [llength $clock_repairable] ||
     $design_violations > 0} {
   set markers_before [router_markers [file join $report_dir eco_drc_before.rpt]]
   write_metric router_markers_before [llength $markers_before]
   remove_fillers
   global_route_over_blocks {global_route -start_incremental -allow_congestion}
-  repair_routed_clock_slew $clock_over
+  repair_routed_clock_slew $clock_repairable
   if {$design_violations > 0} {
     repair_design
   }
