@@ -25,16 +25,16 @@ sue_engine,bench_pairs_per_kcycle,8000
 sue_engine,bench_updates_per_kcycle,8000
 sue_engine,bench_workload_end_ns,2488.12
 sue_engine,bench_workload_start_ns,724.122
-sue_engine,cell_area_um2,7473.47
+sue_engine,cell_area_um2,7562.31
 sue_engine,core_area_um2,113033
 sue_engine,die_area_um2,122185
-sue_engine,excepted_endpoints,1480
+sue_engine,excepted_endpoints,1482
 sue_engine,exceptions,14
-sue_engine,hold_slack_ns,0.007544
+sue_engine,hold_slack_ns,0.006992
 sue_engine,max_delays_ns,1.176
 sue_engine,period_ns,1.176
-sue_engine,power_mw,194.81
-sue_engine,setup_slack_ns,0.053738
+sue_engine,power_mw,195.725
+sue_engine,setup_slack_ns,0.059022
 sue_engine,synth_cells,35676
-sue_engine,timed_endpoints,67093
-sue_engine,wire_length_um,563652
+sue_engine,timed_endpoints,67096
+sue_engine,wire_length_um,723529
