@@ -42,7 +42,9 @@ Run  Level  Commit   Stage reached  WNS ps  TNS ps   Hold   Overflow  DRC     Ar
 24   top    e9a0f06  routed         +40.4   0        +5.0   0         0       7,538           eighth_pass.rst
 25   top    5b83d8b  GDS, sign-off  +40.4   0        +5.7   0         0       7,538           ninth_pass.rst
 26   bank   635229e  GDS, sign-off  +58.0   0        +11.6  0         0       2,448           ninth_pass.rst
-27   top    635229e  global route   +47.2   0        +12.3  0         -       7,627           ninth_pass.rst
+27   top    635229e  routed         +51.5   0        +7.0   0         0       7,627           tenth_pass.rst
+28   top    0d4e484  GDS, sign-off  +47.0   0        +7.0   0         0       7,627           tenth_pass.rst
+29   both   f24bb34  tree, stopped  -       -        -      -         -       -               tenth_pass.rst
 ===  =====  =======  =============  ======  =======  =====  ========  ======  ==============  ===================
 
 Run 1 gives the bank at 8, 16 and 24 combiner entries. Runs 2 and 3 read WNS
@@ -92,6 +94,16 @@ build folder and signed off with the figures that ``runs/signoff.csv``
 now records for the bank. Run 27 is the top of the same commit on run
 26's views; its figures are the route stage's, and its detailed routing
 was running when the record was written.
+
+Runs 27 to 29 are the tenth pass. Run 27 was routed to 0 markers; its
+figures are the extracted ones ahead of its ECO stage, whose routing round
+was stopped. Run 28 is run 27's routed top through the ECO stage and steps
+of commit 0d4e484 to GDS and a sign-off with ``--record``; it signs off
+with the figures that ``runs/signoff.csv`` now records for the top, and its
+figures in the table are the final stage's. Run 29 rebuilt the bank's ECO
+stage onward and the top's first stages in run 27's folder, and was
+stopped in the tree step; the files that it wrote are the same as runs 26
+and 27's.
 
 The power check on the bank of run 10 and the top of run 7, which gave the
 specification its clock-group table, is recorded in ``power_check.rst``.
