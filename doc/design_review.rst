@@ -212,13 +212,13 @@ gives the run or test that covers it, and whether it is closed.
    * - U3
      - Sign-off reads clock slew at the flops only; a drain clock gate stood at 59.8 ps at TT, read by no check.
      - open
-     - A clock-path limit of 57 ps at SS in the constraints, derived from release 1.0's ratios, and a tree step that builds to it; the ECO stage splits or upsizes what routing puts over 90% of it, and the top's clock port gets root buffers. An own check reads every clock pin at each corner and mode and fails ``make signoff``; it fails on release 1.0 and on run 20 (the clock port's net, 78.4 ps at SS), and passes on runs 21 and 23's banks. A split of such a net in the route stage, inside an incremental global route, was tried and reverted (eighth pass, section 3). On run 25's top it fails at one pin: the clock port's net, 100.9 um of M7 from the south-edge pin to the first root buffer (a BUFx24, 58.0 ps at SS against 57 ps), since the top has no rows between the pin and the spine; the tree step now takes a BUFx12 there (52.9 ps on run 25's parasitics), not yet built. The global router routes clock leaves as signal nets, on M2 and M3; the bank now routes resistance-aware, which takes them up: a trial on run 23's tree database, routed and extracted, left no clock net over 90% of the limit and its ECO stage nothing to do, and run 26, the bank of that flow, passes the clock slew check (flops 29.4 ps at TT, 34.3 ps at SS) with no ECO repair.
-     - sixth_pass.rst (section 4), seventh_pass.rst (sections 3, 4 and 7), eighth_pass.rst (sections 3 and 4), ninth_pass.rst (sections 3, 4 and 6), ``scripts/clock_slew.tcl``
+     - A clock-path limit of 57 ps at SS in the constraints, derived from release 1.0's ratios, and a tree step that builds to it; the ECO stage splits or upsizes what routing puts over 90% of it, and the top's clock port gets root buffers. An own check reads every clock pin at each corner and mode and fails ``make signoff``; it fails on release 1.0 and on run 20 (the clock port's net, 78.4 ps at SS), and passes on runs 21 and 23's banks. A split of such a net in the route stage, inside an incremental global route, was tried and reverted (eighth pass, section 3). On run 25's top it fails at one pin: the clock port's net, 100.9 um of M7 from the south-edge pin to the first root buffer (a BUFx24, 58.0 ps at SS against 57 ps), since the top has no rows between the pin and the spine; the tree step now takes a BUFx12 there (52.9 ps on run 25's parasitics), not yet built. The global router routes clock leaves as signal nets, on M2 and M3; the bank now routes resistance-aware, which takes them up: a trial on run 23's tree database, routed and extracted, left no clock net over 90% of the limit and its ECO stage nothing to do, and run 26, the bank of that flow, passes the clock slew check (flops 29.4 ps at TT, 34.3 ps at SS) with no ECO repair. Run 28's top passes it at every pin: the clock port's net 54.5 ps at SS with the BUFx12, the worst a bank clock pin at 56.4 ps at SS (54.6 ps at TT) behind a BUFx24, which the ECO stage can do no more for and which since commit f24bb34 starts no routing round. The cluster size and diameter are checked against the limit by a fit of the routed leaves (both levels inside the bound), not derived from it. Open until the release build.
+     - sixth_pass.rst (section 4), seventh_pass.rst (sections 3, 4 and 7), eighth_pass.rst (sections 3 and 4), ninth_pass.rst (sections 3, 4 and 6), tenth_pass.rst (sections 2, 5 and 7), ``scripts/clock_slew.tcl``, ``scripts/leaf_slew_fit.py``
    * - U4
      - The top's hold at FF was +0.2 ps, on a crossbar scan hop between leaves clocked 74 ps apart.
      - open
-     - Census of release 1.0 (8 top endpoints under 5 ps at FF, none in the bank), margins set from it, the ECO stage as a backstop at 5 ps (top) and 8 ps (bank), and the upper clock nets split at the cause of the 74 ps. Flat timing names the worst hold inside each level. The route stage reads hold again after each global route and repairs it while it is under the margin less 3 ps (run 23's bank +11.9 to +15.1 ps, run 24's top +7.6 to +12.2 ps at global route); the bank's final hold is +7.4 ps at FF, under the 8 ps backstop. Run 24's top read +5.0 ps at FF once extracted, 7.2 ps under its last global route as in run 22; a higher floor for the top did not lift the figure after the next route (trial, eighth pass section 5), so the top still reaches the ECO stage's hold round. A top margin of 20 ps put 11,341 endpoints under it at the tree (10,913 buffers, +7.2% area) and was dropped. The ECO stage now first gives cells on a missing path the slower threshold flavour of the same layout, with no routing: run 25's top took one swap (+5.0 to +5.7 ps) and signs off at +7.5 ps at FF (ingress to crossbar; release 1.0's worst was the crossbar scan hop at +0.2 ps); flat timing reads +7.4 ps inside a bank, +7.5 ps inside the top and +9.9 ps across a bank's edge.
-     - sixth_pass.rst (section 5), seventh_pass.rst (sections 2 and 7: run 20's top +5.4 ps, run 21's bank +7.3 ps at FF), eighth_pass.rst (sections 2, 4 and 5), ninth_pass.rst (sections 2 and 4), ``scripts/hold_census.tcl``, ``scripts/flat_timing.tcl``
+     - Census of release 1.0 (8 top endpoints under 5 ps at FF, none in the bank), margins set from it, the ECO stage as a backstop at 5 ps (top) and 8 ps (bank), and the upper clock nets split at the cause of the 74 ps. Flat timing names the worst hold inside each level. The route stage reads hold again after each global route and repairs it while it is under the margin less 3 ps (run 23's bank +11.9 to +15.1 ps, run 24's top +7.6 to +12.2 ps at global route); the bank's final hold is +7.4 ps at FF, under the 8 ps backstop. Run 24's top read +5.0 ps at FF once extracted, 7.2 ps under its last global route as in run 22; a higher floor for the top did not lift the figure after the next route (trial, eighth pass section 5), so the top still reaches the ECO stage's hold round. A top margin of 20 ps put 11,341 endpoints under it at the tree (10,913 buffers, +7.2% area) and was dropped. The ECO stage now first gives cells on a missing path the slower threshold flavour of the same layout, with no routing: run 25's top took one swap (+5.0 to +5.7 ps) and signs off at +7.5 ps at FF (ingress to crossbar; release 1.0's worst was the crossbar scan hop at +0.2 ps); flat timing reads +7.4 ps inside a bank, +7.5 ps inside the top and +9.9 ps across a bank's edge. Run 28's top signs off at +7.0 ps at FF (ingress write register into a crossbar slot) with no ECO repair, and flat timing on runs 26 and 28 reads +11.6 ps inside a bank, +7.0 ps inside the top and +8.4 ps across a bank's edge. Open until the release build repeats it.
+     - sixth_pass.rst (section 5), seventh_pass.rst (sections 2 and 7: run 20's top +5.4 ps, run 21's bank +7.3 ps at FF), eighth_pass.rst (sections 2, 4 and 5), ninth_pass.rst (sections 2 and 4), tenth_pass.rst (section 5), ``scripts/hold_census.tcl``, ``scripts/flat_timing.tcl``
    * - U5
      - The bank's placement leaves the lower third of the core empty (P10).
      - open
@@ -232,8 +232,8 @@ gives the run or test that covers it, and whether it is closed.
    * - U7
      - ``runs/signoff.csv`` holds the fourth pass's figures, which the release 1.1 build would fall outside.
      - open
-     - The top's figures are recorded from run 25, run 24's routed top through the ECO stage of commit 5b83d8b, and the bank's from run 26, the bank of commit 635229e built from an empty folder (each ``signoff run --record``, SIGNOFF PASS; run 23's bank rows before it). Run 25's own clock slew check fails, so the top of commit 635229e is to be built and recorded before the release build.
-     - eighth_pass.rst (section 4), ninth_pass.rst (sections 1, 4 and 6)
+     - The bank's figures are recorded from run 26, the bank of commit 635229e built from an empty folder, and the top's from run 28, run 27's routed top (commit 635229e on run 26's views) through the ECO stage and steps of commit 0d4e484 (each ``signoff run --record``, SIGNOFF PASS; runs 23 and 25 before them). Every own check passes on run 28. The release build of the recording commit is to show them again.
+     - eighth_pass.rst (section 4), ninth_pass.rst (sections 1, 4 and 6), tenth_pass.rst (sections 1, 4 and 5)
    * - T1
      - Spare flops would join the chains or fail the chain counts, and a spare flop with a tied clock is an unclocked register.
      - closed

@@ -175,6 +175,23 @@ mode and corner: setup +56.8 ps at SS, hold +7.0 ps at FF; the worst hold
 inside a bank is +11.6 ps (``u_bank3/u_table.mask_a1[3]`` to
 ``mask_a2[3]``), inside the top +7.0 ps and across a bank's edge +8.4 ps.
 
+The clock slew check passes at every pin, corner and mode. Worst pins at
+SS against the constraints' 57 ps, and at TT against sign-off's 60 ps:
+
+==============  ======  ==============================================  =======
+Kind of pin     Pins    Worst at SS                                     At TT
+==============  ======  ==============================================  =======
+Tree buffer     1,649   54.5 ps, ``clkroot_clk_014130/A``               45.0 ps
+Clock gate      194     48.5 ps, a crossbar entry gate                  40.3 ps
+Bank clock pin  8       56.4 ps, ``u_bank3/clk``                        54.6 ps
+Flop            10,760  43.3 ps, ``u_crossbar.g_bank[4].credit[6]``     38.9 ps
+==============  ======  ==============================================  =======
+
+The clock port's net, which failed on run 25 at 58.0 ps, now reads 54.5
+ps at SS at the input of its first root buffer, a BUFx12 (commit
+635229e). The closest pin to its limit is the bank clock pin that the ECO
+stage left (section 2), 0.6 ps under it at SS.
+
 The routed wire is 28% longer than run 25's, and so was the placement's
 half-perimeter wire (639,077 um against 493,146 um in run 24), with 43,047
 placed instances against 42,540. Run 27 differs from run 24 only in the

@@ -28,24 +28,18 @@ transition limit with a tree step that builds to it and an ECO stage that
 mends what routing puts over it, hold margins set from a census of release
 1.0 and read again after each global route, an ECO stage that mends a
 hold miss by a slower threshold flavour before it routes anything, and a
-bank placement that uses the lower third of its core. Its flow was built
-from an empty build folder (`runs/eighth_pass.rst`): the bank, run 23,
-gives SIGNOFF PASS with 28 checks in a `--record` run. Its top, run 24,
-routed clean, and run 25 took it through the ECO stage of commit 5b83d8b
-(one threshold swap, no routing round) to GDS and a `--record` sign-off
-(`runs/ninth_pass.rst`): SIGNOFF PASS with 29 checks, setup +53.7 ps,
-hold +7.5 ps at FF. On run 25 the project's own clock slew check fails
-at one pin, the clock port's net (58.0 ps at SS against the constraints'
-57 ps), so `make signoff` of that flow would fail, and a clean build of
-it takes more than six hours. The flow at the head of `main` (commit
-635229e) gives the top's first clock root buffer a BUFx12 and routes the
-bank resistance-aware (`runs/ninth_pass.rst`, sections 3 and 6). Its
-bank, run 26, was built from an empty folder in 51 minutes with nothing
-for its ECO stage to do, and gives SIGNOFF PASS with 28 checks in a
-`--record` run (setup +58.0 ps, hold +11.6 ps at FF). `runs/signoff.csv`
-holds run 26's bank rows and run 25's top rows; the top of this flow is
-still to be built and recorded before the release build. Every figure in
-the table below is still release 1.0's.
+bank placement that uses the lower third of its core. `runs/signoff.csv`
+now records both levels of the flow at the head of `main`: the bank from
+run 26 (commit 635229e, built from an empty folder; SIGNOFF PASS with 28
+checks, setup +58.0 ps, hold +11.6 ps at FF) and the top from run 28
+(`runs/tenth_pass.rst`): run 27's routed top, built by `make top` on run
+26's views, taken through the ECO stage and steps of commit 0d4e484 to
+GDS, SIGNOFF PASS with 29 checks, setup +59.0 ps, hold +7.0 ps at FF, and
+every own check passing on it, the clock slew check at every clock pin
+included. Run 28 is not a clean build (its last stages ran by hand in a
+scratch folder); the release build, a clean `make signoff` of the
+recording commit, is still to come (`scripts/release.sh`). Every figure
+in the table below is still release 1.0's.
 
 The RTL is frozen at commit cfaeefd. A later change to `rtl/` needs a reason
 from a report, a review finding or a failing test, given in its commit.
@@ -95,23 +89,21 @@ listed with their cover in `doc/design_review.rst`.
 
 Open:
 
-- Release 1.1: the top of the flow at the head of `main` built on run
-  26's bank and signed off with `--record`, and then the release build
-  itself from a clean clone of the commit that records both levels. The
-  flow of runs 23 and 25 takes more than six hours from an empty folder;
-  run 26's bank took 51 minutes where run 23's took 1 h 43 min.
-- The clock slew check fails on run 25's top at the clock port's net
-  (58.0 ps at SS against 57 ps; the first root buffer stands 101 um from
-  the pin, since the top has no rows between the pin and its spine); every
-  other pin passes, and at TT every kind of pin is under 45 ps. It failed
-  on run 20 at the same net (78.4 ps, before the root buffers) and on
-  release 1.0 at both levels; sign-off reads the flops only. The global
-  router routes clock leaves as signal nets, mostly on M2 and M3, which
-  is the likely cause of the bank's detoured leaf.
-- Hold at FF: release 1.0's top +0.2 ps; run 25's top +7.5 ps; run 23's
-  bank +7.4 ps, under the ECO stage's 8 ps backstop, since that stage
-  repaired hold before it routed the clock leaf that it split; run 26's
-  bank +11.6 ps with nothing for the ECO stage to do.
+- Release 1.1: the release build itself, a clean `make signoff` of the
+  commit that records runs 26 and 28, with the release runs and the
+  hand-off (`scripts/release.sh`); estimated at some 4 h 45 min, not yet
+  measured from end to end.
+- Clock slew: every clock pin of run 28 is within its limits, but a bank
+  clock pin reads 56.4 ps at SS against the constraints' 57 ps, behind the
+  largest buffer of the ladder, and the tree step's cluster size and
+  diameter are checked against the limit by `scripts/leaf_slew_fit.py`,
+  not derived from it. The global router routes clock leaves as signal
+  nets, mostly on M2 and M3.
+- The tree step leaves SLVT buffers on clock nets to the bank clock pins;
+  a top ECO step (`flow/sue_engine/eco/clock_vt.tcl`) gives them back
+  their LVT flavour, and the cause is not known.
+- Hold at FF: release 1.0's top +0.2 ps; run 28's top +7.0 ps; run 26's
+  bank +11.6 ps; flat timing +7.0 ps in the top, +11.6 ps inside a bank.
 - Top mutant 27 survives sign-off's mutant check, whose own proof of it is
   undecided; an induction proof on a cut of the top
   (`tests/formal/run_mutant27.sh`, run in CI) shows that it changes no
@@ -119,18 +111,25 @@ Open:
 - The metal-only fix with the spares passes sign-off's frozen check on
   run 21's bank (base layers and logic unchanged); the other checks were
   run on the same patch of a development bank only
-  (`runs/seventh_pass.rst`, section 6).
+  (`runs/seventh_pass.rst`, section 6). On run 26's bank the patch's first
+  routing round stood at 237 markers for three passes and was stopped
+  (`runs/tenth_pass.rst`, section 8).
 - The ECO stage's repair path has ended clean in a forced round on the
   bank (`runs/fifth_pass.rst`, section 9) and on runs 21 and 23, where it
   split a clock leaf that global routing takes round; on the top it has
-  not yet ended a round (run 25 needed only a threshold swap). On run 23
+  not yet ended a round (run 25 needed only a threshold swap, and on run
+  27 a round begun for a clock net that it could not repair was stopped;
+  commit f24bb34 begins none for such a net). On run 23
   it took 62 minutes, three calls of the router over the whole bank for
   six nets and the markers that the router's own check then finds on
   nets it did not touch. A split in the route stage, inside an
   incremental global route, was tried and reverted
   (`runs/eighth_pass.rst`, section 3).
 - The bank's spread leaves the area beside its west lower table macro
-  empty, and its setup is 21 ps lower than release 1.0's (+69.5 ps).
+  empty, and its setup is 33 ps lower than release 1.0's (+58.0 ps).
+- On run 26's bank views the top's placement and routed wire grew by
+  some 30% against run 25's (723,529 um routed); the cause was not looked
+  into.
 
 ## Tools
 
@@ -173,6 +172,8 @@ banks have only their RTL ports and no timing arcs.
 | `make spares BLOCK=<level>` | the table of spare cells `doc/spare_cells_<level>.rst` from the level's final database, with its connection checks |
 | `SPARE_ECO_DB=build/sue_bank/6_final.odb SPARE_ECO_OUT=build/spare_eco openroad -exit scripts/spare_eco.tcl` | a metal-only patch with two spare inverters in a copy of the routed bank, signed off by `signoff run signoff/sue_bank_spare_eco.toml` with a `[frozen]` section |
 | `bash tests/formal/run_mutant27.sh` | induction proof that top mutant 27 changes no output (SymbiYosys) |
+| `bash scripts/release.sh` | a release build in a clean clone with `build/` linked to an empty folder: `make signoff`, both levels' `signoff run --release` and `make handoff`, logs in `build/release_logs` |
+| `python3 scripts/leaf_slew_fit.py sue_bank=build/clock_slew/bank_SS_func.nets sue_engine=build/clock_slew/top_SS_func.nets` | fit of routed leaf clock slew at SS to sink count and extent, and the cluster settings that the 57 ps clock-path limit admits |
 | `openroad -no_init -no_splash -exit scripts/hold_census.tcl` | hold endpoints under 5 ps by level, corner and mode (`CENSUS_LEVEL`, `CENSUS_CORNER`) |
 
 Stages are redone when the content of their inputs changes, not their dates.
