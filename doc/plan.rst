@@ -482,15 +482,15 @@ start-up. Full load is the same power over 1,500 cycles of the workload run
 the full-load figure, for the bank and for the engine with its eight banks.
 The top's own cells never run without the banks, so their share is given but
 not judged. The figures in the following table come from the power check
-(``make power``) on the bank of run 23 and the routed top of run 25 (eighth
-and ninth passes), in the table of runs.
+(``make power``) on the bank of run 26 and the routed top of run 28 (ninth
+and tenth passes), in the table of runs.
 
 =======  =======  ========  ======  =====================================
 Level    Idle mW  Full mW   Idle %  Basis
 =======  =======  ========  ======  =====================================
-Bank        0.53      7.72     6.8  one bank
-Top         4.77     17.51    27.2  the top's own cells, not judged
-Engine      8.97     79.23    11.3  the top plus eight times the bank
+Bank        0.53      7.68     6.8  one bank
+Top         4.91     19.20    25.6  the top's own cells, not judged
+Engine      9.11     80.67    11.3  the top plus eight times the bank
 =======  =======  ========  ======  =====================================
 
 The clock groups of the built design are listed in the following table, with
@@ -500,26 +500,26 @@ least half of its flops are clocked, and low where a twentieth or fewer are.
 Each gated group keeps its valid bits, counts and pointers on the free clock,
 so a few of its flops are clocked at idle. The crossbar's slot counts and
 pointers, the event counters, the BIST controller and results, and the banks'
-BIST compare and fail bits have no gate. They draw about 2.4 mW at idle, and
+BIST compare and fail bits have no gate. They draw about 2.6 mW at idle, and
 the engine stays within its limit with them running, so no gate is added.
 The spare flops (92 at the top, 36 in each bank) take their clock from the
 nearest leaf of the tree with their inputs tied, so that a metal-only fix
-finds them clocked; they draw 1.24 mW at idle.
+finds them clocked; they draw 1.22 mW at idle.
 
 ====================================  =====  ======  ==============  ====  =======
 Group                                 Level  Flops   Enable          Idle  Idle mW
 ====================================  =====  ======  ==============  ====  =======
-Ingress write entries                 top       376  transfer        low      0.02
+Ingress write entries                 top       376  transfer        low      0.03
 Ingress hold entries                  top       376  transfer        low      0.02
 Crossbar slot entries                 top     5,504  slot write      low      0.00
-Crossbar slot counts and pointers     top       448  none            high     1.05
+Crossbar slot counts and pointers     top       448  none            high     1.10
 Column output registers               top       344  pair sent       low      0.00
-Drain FIFO and output registers       top     2,898  drain active    low      0.22
-Counters and BIST results             top       304  none            high     0.61
-BIST controller and column stages     top       112  none            high     0.27
-Sequencer, register file, credits     top       223  none            high     0.52
+Drain FIFO and output registers       top     2,898  drain active    low      0.23
+Counters and BIST results             top       304  none            high     0.68
+BIST controller and column stages     top       112  none            high     0.28
+Sequencer, register file, credits     top       223  none            high     0.53
 Register port and crossing            reg        83  none (250 MHz)  high     0.05
-Spare flops at the top                top        92  none            high     0.31
+Spare flops at the top                top        92  none            high     0.30
 Pair input register                   bank      344  ``in_valid``    low      0.00
 Queue pointers and output register    bank      696  queue access    low      0.00
 Combiner entries                      bank    8,256  entry write     low      0.00
@@ -527,13 +527,13 @@ Combiner adder                        bank    2,880  stage valid     low      0.
 Table pipeline R to W                 bank    3,536  stage valid     low      0.00
 Drain row register and pointer        bank      664  drain read      low      0.00
 BIST compare and fail bits            bank      192  none            high     0.49
-Spare flops in the banks              bank      288  none            high     0.93
+Spare flops in the banks              bank      288  none            high     0.92
 Boundary control, idle, credit        bank      232  none            high     0.68
 Macro clock pins (40)                 bank           access enable   low      0.00
-Gate clock pins, trunk (577 gates)    both           running         high     3.37
+Gate clock pins, trunk (578 gates)    both           running         high     3.36
 Leakage                               both                           high     0.44
 Logic outside the clock groups        both                                    0.00
-Total                                        27,848                           8.97
+Total                                        27,848                           9.11
 ====================================  =====  ======  ==============  ====  =======
 
 The table is written by the power check from the runs named above, so its
