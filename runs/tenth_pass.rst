@@ -175,6 +175,18 @@ mode and corner: setup +56.8 ps at SS, hold +7.0 ps at FF; the worst hold
 inside a bank is +11.6 ps (``u_bank3/u_table.mask_a1[3]`` to
 ``mask_a2[3]``), inside the top +7.0 ps and across a bank's edge +8.4 ps.
 
+The power check failed, on the specification's tables alone, which held
+run 23 and 25's figures: the top's own cells read 25.6% idle against the
+table's 27.2% (19.20 mW at full load against 17.51), the counters and BIST
+results 0.68 mW against 0.61, and the trunk counts 578 clock gates against
+577. Every limit it judges passed: idle 6.84% of full load for the bank
+and 11.29% for the engine (limit 15%); static IR at both levels 1.52% VDD
+and 1.39% VSS at peak (1.90% at 1.25 times peak, limit 2.4% and 3.0%),
+1.06% and 0.99% under the concurrent BIST run; the top alone 1.14% VDD
+(limit 1.9%), the bank 0.38% VDD (limit 0.5%). Commit ce8a44f writes the
+measured tables into ``doc/plan.rst``, and the check was run again on run
+28 with them.
+
 The clock slew check passes at every pin, corner and mode. Worst pins at
 SS against the constraints' 57 ps, and at TT against sign-off's 60 ps:
 
