@@ -184,8 +184,9 @@ and 11.29% for the engine (limit 15%); static IR at both levels 1.52% VDD
 and 1.39% VSS at peak (1.90% at 1.25 times peak, limit 2.4% and 3.0%),
 1.06% and 0.99% under the concurrent BIST run; the top alone 1.14% VDD
 (limit 1.9%), the bank 0.38% VDD (limit 0.5%). Commit ce8a44f writes the
-measured tables into ``doc/plan.rst``, and the check was run again on run
-28 with them.
+measured tables into ``doc/plan.rst``; the check, run again on run 28 with
+them in the second checkout (``python3 scripts/power/power_checks.py idle
+ir``, as the top phase runs it), passes in 1,958 s.
 
 The clock slew check passes at every pin, corner and mode. Worst pins at
 SS against the constraints' 57 ps, and at TT against sign-off's 60 ps:
@@ -298,6 +299,10 @@ into a folder of its own. From runs 26 and 27, a whole build of commit
 0d4e484 should take about 51 minutes for the bank, 2 h 15 min to 2 h 35
 min for the top's detailed routing, and about an hour for the rest of the
 top and its sign-off: some 4 h 45 min, not yet measured from end to end.
+
+The landing test, ``bash .ci/run``, was run on commit e012ccf in a fresh
+clone with an empty home folder: 12 passed, 0 failed. The commits after it
+change records and the specification's power tables only.
 
 10 Not done, and weaknesses
 ---------------------------
