@@ -69,10 +69,10 @@ together at any time, as the following table gives.
 =============  ======================  ==================================================
 Reset          Minimum length          Reset of this domain alone
 =============  ======================  ==================================================
-``rst_n``      16 ``clk`` cycles       Every core register, the banks' queues, combiners
-               (18,816 ps, about 5     and pipelines are reset. ``ing_ready``,
-               ``reg_clk`` cycles)     ``drn_valid`` and ``drn_last`` fall as ``rst_n``
-                                       falls. The table keeps its contents, except an
+``rst_n``      16 ``clk`` cycles and   Every core register, the banks' queues, combiners
+               4 ``reg_clk`` cycles    and pipelines are reset. ``ing_ready``,
+               (18,816 ps at the       ``drn_valid`` and ``drn_last`` fall as ``rst_n``
+               rated clocks)           falls. The table keeps its contents, except an
                                        update between its read and its write. A core
                                        register access waits and completes after the
                                        reset.
@@ -263,7 +263,8 @@ about 2,600 cycles. It is started in either of two ways.
 * A write of 4 to COMMAND through the register port.
 * A rising edge of ``mbist_start``, which must stay high and low for at
   least 3 ``clk`` cycles each. A pin held high through a core reset starts
-  no run.
+  no run. A pin that rises while ``rst_n`` is low, or before the second
+  ``clk`` edge after ``rst_n`` rises, starts no run.
 
 ``mbist_done`` rises at the end of a run and stays high until the next start
 or a core reset, with ``mbist_fail`` high beside it if any macro failed. The

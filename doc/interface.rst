@@ -76,9 +76,14 @@ and its value is added into table entry ``idx[13:0]``.
   has ended (section 6).
 * While the ingress buffer is full.
 
-With indices spread evenly over the banks, the engine takes one beat a cycle
-and makes eight table updates a cycle. Each bank takes one pair a cycle, so a
-stream that aims more than that at one bank is slowed by ``ing_ready``.
+With indices spread evenly over the banks and over each bank's four table
+macros, and every pair missing the combiner, the engine takes one beat a cycle
+and makes eight table updates a cycle. Each bank takes at most one pair a
+cycle, so a stream that aims more than that at one bank is slowed by
+``ing_ready``. Updates that fall in one macro run at half a pair a cycle. A
+mix of combiner hits and misses can gather a bank's resident entries in one
+macro, which slows that bank to about 0.6 pair a cycle, and such traffic
+spread over the banks to about 0.85 beat a cycle.
 
 
 3 Drain
@@ -177,7 +182,7 @@ Each reset acts on the crossing as the following table gives.
    * - ``rst_n`` falls during a core access whose acknowledge is not yet crossing
      - Performed after the core reset ends and then acknowledged. A write that was performed before the reset is performed again.
    * - ``rst_n`` falls while the acknowledge is crossing
-     - The access may be acknowledged up to 3 ``reg_clk`` edges after ``rst_n`` falls, with the core in reset. A read returns the value from before the reset, and the reset undoes the effect of the access.
+     - The access may be acknowledged up to 3 ``reg_clk`` edges after ``rst_n`` falls, with the core in reset. A read returns the value from before the reset, and the reset undoes the effect of the access, but a command is abandoned as section 8 gives.
    * - ``reg_rst_n`` low
      - ``reg_ack`` is low from the next ``reg_clk`` edge, and requests are ignored.
    * - ``reg_rst_n`` falls during a core access
@@ -202,7 +207,7 @@ Addr     Name              Access          Reset        Content
 0x00     ID                RO              0x53554501   constant, answered on ``reg_clk``
 0x01     CONTROL           RW              0x00000001   data type and clear on drain
 0x02     COMMAND           RW              0x00000000   command code
-0x03     STATUS            RO, bit 1 W1C   0x00000000   state and flags
+0x03     STATUS            RO, bit 1 W1C   0x00000004   state and flags
 0x04     DROPPED           RO, write       0x00000000   out-of-range pairs
                            clears
 0x05     ACCEPTED          RO, write       0x00000000   in-range pairs accepted
@@ -223,20 +228,21 @@ CONTROL      0      FP32              1 FP32, 0 INT32, and a write that changes 
 CONTROL      1      CLEAR_ON_DRAIN    zero each row after its drain read, effective at once
 COMMAND      31:0   code              write 1 FLUSH, 2 DRAIN, 3 CLEAR, 4 BIST, and read the code of the
                                       running command (5 for TYPE), 0 when none runs
-STATUS       0      BUSY              a command runs, from its accepting write or start until
-                                      ingress has reopened
+STATUS       0      BUSY              a command runs, from its accepting write or start until two
+                                      cycles before ``ing_ready`` rises
 STATUS       1      REFUSED           a write was refused, sticky, write 1 to clear
-STATUS       2      INGRESS_OPEN      ingress is not closed by a reset or command
+STATUS       2      INGRESS_OPEN      ingress is not closed by a reset or command, set two cycles
+                                      before ``ing_ready`` rises
 STATUS       3      BIST_DONE         a BIST run has ended, cleared when one starts
 STATUS       4      BIST_FAIL         with BIST_DONE, some macro failed, cleared when BIST starts
 ===========  =====  ================  ================================================================
 
-INGRESS_OPEN is clear during the core reset and is set when ingress first
-opens after it. DROPPED, ACCEPTED and HITS are 32-bit counts that wrap at
-2^32. A hit is a pair added into a resident entry that is not busy. Its count
-depends on timing and is checked only as at most ACCEPTED. BIST fail bit 5k+m
-belongs to bank k, macro m, where m from 0 to 3 is a table macro and m = 4 the
-queue macro.
+A core reset sets INGRESS_OPEN, and ``ing_ready`` rises two cycles after the
+core leaves reset unless a command has closed ingress. DROPPED, ACCEPTED and
+HITS are 32-bit counts that wrap at 2^32. A hit is a pair added into a resident
+entry that is not busy. Its count depends on timing and is checked only as at
+most ACCEPTED. BIST fail bit 5k+m belongs to bank k, macro m, where m from 0
+to 3 is a table macro and m = 4 the queue macro.
 
 A write is refused in the following cases. A refused write sets REFUSED and
 has no other effect.
@@ -252,8 +258,9 @@ has no other effect.
 Commands run one at a time. A command starts at the core edge that performs
 its write, or when a synchronized ``mbist_start`` edge is taken. Ingress closes
 from the next cycle, and the command acts on exactly the pairs of the beats
-transferred at or before that edge, which are the beats transferred before
-``reg_ack`` of the write rises. No beat is transferred from then until BUSY
+transferred at or before that edge. These include every beat transferred
+before ``reg_req`` of the write rises, and no beat transferred after its
+``reg_ack`` rises. No beat is transferred from the next cycle until BUSY
 falls. The results are given in the following table.
 
 =========  ============================  ==============================================================
@@ -272,7 +279,7 @@ BIST       COMMAND = 4 or                March C- on all 40 macros; BIST_DONE, B
 
 The table starts with whatever the macros hold. It reads zero after CLEAR, a
 drain with CLEAR_ON_DRAIN, or BIST. A BIST run takes about 2,600 cycles, and a
-drain at least 2,048.
+drain at least 2,048, at one beat a cycle while ``drn_ready`` is high.
 
 
 7 Test pins
@@ -285,19 +292,21 @@ a segment of top flops, and chain 16 holds the ``reg_clk`` domain.
 
 A BIST run is started by a rising edge of ``mbist_start``, passed through a
 synchronizer on ``clk``. The pin must stay high and low for at least 3 ``clk``
-cycles each. A pin held high through a core reset starts no run. ``mbist_done``
-rises when a run ends and stays high until the next start or a core reset,
-and ``mbist_fail`` is high with it when any macro failed. A run started from
+cycles each. A pin held high through a core reset starts no run. A pin that
+rises while ``rst_n`` is low, or before the second ``clk`` edge after ``rst_n``
+rises, starts no run. ``mbist_done`` rises when a run ends and stays high until
+the next start or a core reset, and ``mbist_fail`` is high with it when any
+macro failed. A run started from
 the command register drives the pins in the same way.
 
 
 8 Reset behaviour
 =================
 
-``rst_n`` must be low for at least 16 ``clk`` cycles (5 ``reg_clk`` cycles),
-and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles (14 ``clk`` cycles), with
-both clocks running. The resets may be asserted alone or together, at any
-time.
+``rst_n`` must be low for at least 16 ``clk`` cycles and at least 4 ``reg_clk``
+cycles, and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles (14 ``clk``
+cycles), with both clocks running. The resets may be asserted alone or
+together, at any time.
 
 No ingress beat and no drain beat is transferred at any ``clk`` edge at which
 ``rst_n`` is low. A beat is transferred at the edge where ``rst_n`` falls only
@@ -414,7 +423,7 @@ following table.
    * - Out-of-range index
      - The pair is dropped and counted in DROPPED.
    * - Counter clearing write and an increment in the same cycle
-     - The counter restarts from zero, and increments of that cycle are not counted.
+     - The counter restarts from zero, and increments of that cycle are counted.
    * - REFUSED cleared by a write in the cycle of a refusal
      - REFUSED stays set.
    * - Core register access while the core is in reset

@@ -31,8 +31,14 @@ Item                           Value
 Core clock ``clk``             1,176 ps (850 MHz) at SS, 0.63 V, 100 C
 Register clock ``reg_clk``     4,000 ps (250 MHz), asynchronous to ``clk``
 Ingress                        512 bits, eight pairs a beat, one beat a cycle
-Drain                          256 bits, four table rows a beat
-Table updates                  one a cycle in each bank, eight a cycle in all
+                               with indices spread evenly over the banks and
+                               their macros and every pair missing the
+                               combiner (interface, section 2)
+Drain                          256 bits, four table rows a beat, one beat a
+                               cycle while ``drn_ready`` is high
+Table updates                  at most one a cycle in each bank, eight a cycle
+                               in all under that load, half a cycle in one
+                               macro
 Macros                         32 fakeram_256x64 and 8 fakeregfile_64x64
 Instances at first placement   about 17,500 a bank and 38,500 at the top, about
                                178,000 in all (estimated at 26,000 and 15,000)
@@ -67,7 +73,14 @@ one to one over the 14 bits. For every power-of-two stride from 1 to 2,048,
 eight consecutive indices starting at a multiple of eight strides fall in eight
 different banks. The folded macro select spreads strides up to 256 over all
 four macros of every bank, where a plain ``idx[5:4]`` would put every multiple
-of 64 on macro 0. Both properties are checked by enumeration in the pipeline run.
+of 64 on macro 0. A stride of 512 reaches two macros of each bank and strides
+of 1,024 and 2,048 one, but such a stream touches at most four indices of a
+bank, fewer than its combiner holds. Both properties are checked by enumeration
+in the pipeline run, which also takes a stride of 64, 32 indices of each bank
+in turn, more than its combiner holds, at one beat a cycle. A stream that
+misses the combiner runs at one beat a cycle only with each bank's pairs spread
+over its four macros, since updates that fall in one macro run at half a pair a
+cycle (section 2.5).
 
 2.2 Top pipeline
 ----------------
@@ -197,7 +210,16 @@ An entry is an eligible victim only when all of the following hold.
 
 Each cycle therefore has at most one read and one write, on different macros,
 and an update never reads a stale row. Eligibility and the victim choice are
-computed from registered state.
+computed from registered state. The victim is the first eligible entry in a
+fixed order.
+
+These rules set the rate of a bank whose pairs miss. Updates that fall in one
+macro run at four in eight cycles, half a pair a cycle, since a victim's read
+may not fall in the cycle of a write to its macro. A mix of hits and misses can
+gather a bank's resident entries in one macro, because new pairs churn the
+entries early in the order while the others stay. A pair that misses then
+finds no eligible victim and waits in C. The rates under these loads are given
+in the interface, section 2.
 
 2.6 Command sequences
 ---------------------
@@ -676,11 +698,11 @@ Reset          Effect
                waits until the acknowledge of any abandoned access has fallen.
 =============  ====================================================================
 
-The minimum length of ``rst_n`` is 16 ``clk`` cycles. The synchronizer's
-output falls at once, and the reset reaches every core flop by the third
-``clk`` edge at which ``rst_n`` is low, as the following table gives. A gate
-opens for the same edge at which the flops behind it take the reset, so it
-adds no cycle.
+The minimum length of ``rst_n`` is 16 ``clk`` cycles and 4 ``reg_clk`` cycles.
+The synchronizer's output falls at once, and the reset reaches every core flop
+by the third ``clk`` edge at which ``rst_n`` is low, as the following table
+gives. A gate opens for the same edge at which the flops behind it take the
+reset, so it adds no cycle.
 
 =========================================================  ========
 Step                                                       clk edge
@@ -696,13 +718,22 @@ for two edges more than ``rst_n`` is low, and the last bank flop leaves reset
 at the fifth edge after ``rst_n`` rises.
 
 The register crossing sets the longer bound. An acknowledge already crossing
-when ``rst_n`` falls reaches ``reg_ack`` up to three ``reg_clk`` edges later
-(12,000 ps, 10.2 ``clk`` cycles). ``rst_n`` must still be low when it arrives,
-so that an access completed by it is never undone by a reset that has already
-ended, and that takes 11 ``clk`` cycles. The crossing model passes at 12
-``clk`` edges and fails at 8 (section 10.1). The minimum is set at 16 ``clk``
-cycles, 5 more than the crossing needs. 16 ``clk`` cycles are 18,816 ps, or
-about 5 ``reg_clk`` cycles.
+when ``rst_n`` falls needs up to 2 ``reg_clk`` and 2 ``clk`` cycles to reach
+``reg_ack``, and the request, which falls as ``reg_ack`` rises, must have
+fallen before the core leaves reset, so ``rst_n`` must be low for more than
+2 ``reg_clk`` and 3 ``clk`` cycles. The core reset clears the acknowledge at
+the second ``clk`` edge at which ``rst_n`` is low, the register side raises
+``reg_ack`` two ``reg_clk`` edges after its last sample of it, and the core's
+request synchronizer takes one ``clk`` cycle more where its first stage misses
+the fall. With a shorter reset, ``reg_ack`` can rise after the reset has ended
+for an access that the reset undid, or the core performs the access a second
+time. 16 ``clk`` cycles cover that while ``reg_clk`` is at most four times
+slower than ``clk``, and 4 ``reg_clk`` cycles at any slower ``reg_clk``, so the
+minimum covers it at every ratio above three with at least 5 ``clk`` cycles to
+spare. The crossing model, at 3 or 4 ``clk`` edges for each ``reg_clk`` edge,
+passes at 12 ``clk`` edges and fails at 8 (section 10.1). At the rated clocks
+the minimum is 16 ``clk`` cycles, 18,816 ps, which is more than 4 ``reg_clk``
+cycles.
 
 The minimum length of ``reg_rst_n`` is 4 ``reg_clk`` cycles. Its synchronizer
 also clears at once, so the domain's registers, the crossing's request among
@@ -903,9 +934,15 @@ contents of the core's request synchronizer are taken as a request.
 =============  ===================  ===================  ===================
 Reset          Fails at             Passes at            Specified
 =============  ===================  ===================  ===================
-``rst_n``      8 ``clk`` edges      12 ``clk`` edges     16 ``clk`` cycles
+``rst_n``      8 ``clk`` edges      12 ``clk`` edges     16 ``clk`` and 4
+                                                         ``reg_clk`` cycles
 ``reg_rst_n``  2 ``reg_clk`` edges  3 ``reg_clk`` edges  4 ``reg_clk`` cycles
 =============  ===================  ===================  ===================
+
+At the model's ratios 16 ``clk`` cycles are at least 4 ``reg_clk`` cycles, so
+the ``reg_clk`` term of the ``rst_n`` minimum, which binds only with
+``reg_clk`` more than four times slower than ``clk``, is not covered by the
+model (section 8).
 
 Synchronizer stages held clear during reset also pass, so the ``sue_sync``
 stages need no reset. Liveness is checked as reachability. From every state a
