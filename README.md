@@ -1,7 +1,7 @@
 # Cloncurry-SUE
 
 Cloncurry-SUE is the memory-side scatter-update engine beside one last-level
-cache slice of a training accelerator. It takes eight index-value pairs a
+cache slice of a training accelerator. It takes up to eight index-value pairs a
 cycle from the slice, adds each FP32 or INT32 value into one of 16,384 table
 entries, coalesces repeated indices in a combiner, and returns the table to
 the slice on a 256-bit drain stream. It is built in ASAP7 for 850 MHz as a
